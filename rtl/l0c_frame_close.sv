@@ -1,0 +1,290 @@
+module l0c_frame_close #(
+  parameter int OPEN_FRAMES = 8
+) (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              scan_en,
+
+  input  logic [15:0]       mark_valid,
+  input  logic [79:0]       mark_frame,
+
+  input  logic [19:0]       time_now,
+  input  logic              start_rise,
+  input  logic              end_rise,
+  input  logic [15:0]       timeout,
+  input  logic              frame_done,
+  input  logic              counter_clear,
+
+  output logic              close_valid,
+  output logic [4:0]        close_frame,
+  output logic              close_restart,
+  output logic              close_hold,
+
+  output logic              running,
+  output logic              window_full,
+  output logic [4:0]        oldest_frame,
+  output logic [4:0]        drained_frame,
+
+  output logic              header_valid,
+  output logic [4:0]        header_frame,
+  output logic [15:0]       header_missing,
+  output logic [15:0]       header_sequence,
+  input  logic              header_pop,
+
+  output logic [31:0]       frames_closed,
+  output logic [31:0]       frames_timeout,
+  output logic [15:0][15:0] missed
+);
+
+  localparam int INDEX_BITS = $clog2(OPEN_FRAMES);
+  localparam int COUNT_BITS = $clog2(OPEN_FRAMES + 1);
+  localparam logic [4:0] WINDOW = 5'(OPEN_FRAMES);
+  localparam logic [INDEX_BITS-1:0] LAST_INDEX = INDEX_BITS'(OPEN_FRAMES - 1);
+
+  logic [15:0]      mark_seen;
+  logic [15:0][4:0] mark_number;
+  logic [1:0]       quiet;
+
+  logic [4:0]       oldest;
+  logic [4:0]       drained;
+  logic [4:0]       pending_frames;
+  logic [4:0]       mark_offset [16];
+  logic [15:0]      row_flags [OPEN_FRAMES];
+  logic [15:0]      row_set [OPEN_FRAMES];
+  logic [15:0]      row_now [OPEN_FRAMES];
+
+  logic [11:0]      late_frames;
+  logic [11:0]      due_time;
+  logic [11:0]      sequence_low;
+  logic [11:0]      end_sequence;
+  logic             ending;
+  logic             past_end;
+  logic             flushing;
+  logic [COUNT_BITS-1:0] flush_left;
+
+  logic             window_open;
+  logic             complete;
+  logic             deadline_close;
+  logic             flush_close;
+  logic             restart_now;
+  logic             close_now;
+
+  logic [15:0]      queue_entry [OPEN_FRAMES];
+  logic [INDEX_BITS-1:0] write_index;
+  logic [INDEX_BITS-1:0] read_index;
+  logic [COUNT_BITS-1:0] queued;
+  logic [15:0]      head_sequence;
+
+  // end-marker input register (edge 2)
+  // marks are ignored for three cycles after a restart, because markers that the
+  // partitions judged before they saw close_restart still carry the old numbering
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mark_seen <= '0;
+      quiet <= 2'd0;
+    end else if (restart_now) begin
+      mark_seen <= '0;
+      quiet <= 2'd3;
+    end else begin
+      mark_seen <= quiet == 2'd0 ? mark_valid : 16'd0;
+      if (quiet != 2'd0) begin
+        quiet <= quiet - 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    mark_number <= mark_frame;
+  end
+
+  // marks against the open frames
+  assign pending_frames = oldest - drained;
+  assign window_open = pending_frames < WINDOW;
+
+  always_comb begin
+    for (int b = 0; b < 16; b++) begin
+      mark_offset[b] = mark_number[b] - oldest;
+    end
+  end
+
+  always_comb begin
+    for (int r = 0; r < OPEN_FRAMES; r++) begin
+      for (int b = 0; b < 16; b++) begin
+        row_set[r][b] = mark_seen[b] && mark_offset[b] == 5'(r);
+      end
+      row_now[r] = row_flags[r] | row_set[r];
+    end
+  end
+
+  assign complete = &row_now[0];
+
+  // deadline of the oldest frame, compared as a signed difference
+  assign late_frames = 12'((time_now - {4'd0, timeout}) >> 8);
+  assign past_end = ending && 12'(sequence_low - end_sequence - 12'd1) < 12'd2048;
+  assign deadline_close = running && !past_end && 12'(due_time - sequence_low - 12'd1) < 12'd2048;
+
+  // close decision (edge 3)
+  assign flush_close = flushing && flush_left != '0;
+  assign restart_now = oldest == drained && ((start_rise && !flushing) || (flushing && flush_left == '0));
+  assign close_now = !restart_now && window_open && (complete || deadline_close || flush_close);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      oldest <= '0;
+      drained <= '0;
+      sequence_low <= '0;
+      due_time <= '0;
+      running <= 1'b0;
+      ending <= 1'b0;
+      end_sequence <= '0;
+      flushing <= 1'b0;
+      flush_left <= '0;
+      window_full <= 1'b0;
+      close_valid <= 1'b0;
+      close_frame <= '0;
+      close_restart <= 1'b0;
+      close_hold <= 1'b0;
+    end else begin
+      due_time <= late_frames;
+      window_full <= pending_frames == WINDOW;
+      close_valid <= close_now;
+      close_restart <= restart_now;
+      if (close_now) begin
+        close_frame <= oldest;
+      end
+      if (restart_now) begin
+        oldest <= '0;
+        drained <= '0;
+        sequence_low <= '0;
+        running <= 1'b1;
+        ending <= 1'b0;
+        flushing <= 1'b0;
+        flush_left <= '0;
+        close_hold <= 1'b0;
+      end else begin
+        if (close_now) begin
+          oldest <= oldest + 5'd1;
+          sequence_low <= sequence_low + 12'd1;
+        end
+        if (frame_done) begin
+          drained <= drained + 5'd1;
+        end
+        if (start_rise && !flushing) begin
+          flushing <= 1'b1;
+          flush_left <= COUNT_BITS'(OPEN_FRAMES);
+          close_hold <= 1'b1;
+        end else if (flush_close && close_now) begin
+          flush_left <= flush_left - 1'b1;
+        end
+        if (end_rise && running && !ending) begin
+          ending <= 1'b1;
+          end_sequence <= time_now[19:8];
+        end
+        if (past_end) begin
+          running <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // end-marker table, row 0 is the oldest frame
+  for (genvar r = 0; r < OPEN_FRAMES; r++) begin : g_row
+    logic        row_clk;
+    logic [15:0] flags;
+    logic [15:0] shifted;
+
+    if (r + 1 < OPEN_FRAMES) begin : g_next
+      assign shifted = row_now[r + 1];
+    end else begin : g_last
+      assign shifted = '0;
+    end
+
+    l0c_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (!rst_n || restart_now || close_now || row_set[r] != 16'd0),
+      .scan_en   (scan_en),
+      .gated_clk (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      if (!rst_n || restart_now) begin
+        flags <= '0;
+      end else if (close_now) begin
+        flags <= shifted;
+      end else begin
+        flags <= row_now[r];
+      end
+    end
+
+    assign row_flags[r] = flags;
+  end
+
+  // header queue to the framer
+  for (genvar i = 0; i < OPEN_FRAMES; i++) begin : g_queue
+    logic        entry_clk;
+    logic [15:0] missing;
+
+    l0c_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (rst_n && close_now && write_index == INDEX_BITS'(i)),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      missing <= ~row_now[0];
+    end
+
+    assign queue_entry[i] = missing;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || restart_now) begin
+      write_index <= '0;
+      read_index <= '0;
+      queued <= '0;
+      head_sequence <= '0;
+    end else begin
+      if (close_now) begin
+        write_index <= write_index == LAST_INDEX ? '0 : write_index + 1'b1;
+      end
+      if (header_pop) begin
+        read_index <= read_index == LAST_INDEX ? '0 : read_index + 1'b1;
+        head_sequence <= head_sequence + 16'd1;
+      end
+      if (close_now && !header_pop) begin
+        queued <= queued + 1'b1;
+      end else if (header_pop && !close_now) begin
+        queued <= queued - 1'b1;
+      end
+    end
+  end
+
+  assign header_valid = queued != '0;
+  assign header_missing = queue_entry[read_index];
+  assign header_sequence = head_sequence;
+  assign header_frame = head_sequence[4:0];
+
+  // close counters
+  always_ff @(posedge clk) begin
+    if (!rst_n || counter_clear) begin
+      frames_closed <= '0;
+      frames_timeout <= '0;
+      missed <= '0;
+    end else if (close_now) begin
+      frames_closed <= frames_closed + 32'd1;
+      if (!complete) begin
+        frames_timeout <= frames_timeout + 32'd1;
+      end
+      for (int b = 0; b < 16; b++) begin
+        if (!row_now[0][b] && missed[b] != 16'hffff) begin
+          missed[b] <= missed[b] + 16'd1;
+        end
+      end
+    end
+  end
+
+  assign oldest_frame = oldest;
+  assign drained_frame = drained;
+
+endmodule
