@@ -1,0 +1,81 @@
+# designs
+json_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))$(2)))' $(1))
+QUAD_RTL := $(call json_list,designs/l0c_quad.json,["files"])
+TOP_RTL := $(call json_list,design.json,["files"])
+BENCH_FILES := $(wildcard $(call json_list,design.json,["bench"]["files"]))
+
+include tools/tools.mk
+include flow/flow.mk
+
+# the flow starts from the synthesized netlists
+$(l0c_quad_RESULTS)/1_synth.odb: build/synth/l0c_quad/l0c_quad.v
+$(l0c_top_RESULTS)/1_synth.odb: build/synth/l0c_top/l0c_top.v
+
+.DEFAULT_GOAL := all
+.PHONY: all sim sim-4state synth equiv early ci signoff
+
+all: place-quad place-top
+
+# testbench in Verilator, every run
+SIM_DIR ?= build/sim
+PERIOD_NS := 7.5
+KIT_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/, \
+  sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+  sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+  sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  sg13g2_stdcell/verilog/sg13g2_udp.v \
+  sg13g2_stdcell/verilog/sg13g2_stdcell.v)
+
+sim: $(SIM_DIR)/l0c_tb
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' | \
+	while read -r words; do \
+	  name=$$(echo $$words | tr -d '+' | tr ' ' ','); \
+	  $(SIM_DIR)/l0c_tb $$words +period_ns=$(PERIOD_NS) > $(SIM_DIR)/$$name.log 2>&1; \
+	  last=$$(tail -n 1 $(SIM_DIR)/$$name.log); \
+	  echo "$$words: $$last"; \
+	  test "$$last" = "BENCH PASS" || failed=1; \
+	done; test -z "$$failed"
+
+$(SIM_DIR)/l0c_tb: $(TOP_RTL) $(BENCH_FILES)
+	mkdir -p $(SIM_DIR)
+	verilator --binary --timing -Wno-fatal -j 4 --top-module l0c_tb +define+FUNCTIONAL \
+	  -Mdir $(SIM_DIR)/obj -o ../l0c_tb $(KIT_MODELS) $(TOP_RTL) $(BENCH_FILES) > $(SIM_DIR)/build.log 2>&1 || \
+	  { tail -20 $(SIM_DIR)/build.log; exit 1; }
+
+# synthesis and equivalence
+synth: $(SYNTH_NETLISTS)
+
+equiv: build/equiv/l0c_quad/equivalent
+
+# constraints before routing, the top against all three of the partition's views
+QUAD_EARLY ?= build/synth/l0c_quad/l0c_quad.v
+
+early: $(QUAD_EARLY) build/synth/l0c_top/l0c_top.v $(QUAD_VIEW_FILES) $(QUAD_VIEWS)/l0c_quad_typ.lib
+	signoff run signoff/l0c_quad.toml --early $(QUAD_EARLY)
+	signoff run signoff/l0c_top.toml --early build/synth/l0c_top/l0c_top.v
+
+# the placed partition, as CI builds it
+QUAD_PLACED_DEF ?= $(l0c_quad_RESULTS)/3_place.def
+QUAD_PLACED_NETLIST ?= $(l0c_quad_RESULTS)/3_place.odb.v
+
+$(l0c_quad_RESULTS)/3_place.odb.v: $(l0c_quad_RESULTS)/3_place.odb
+	$(call orfs,l0c_quad) $(@F)
+
+# the test command, which runs every step and fails at the end if any step failed
+CI_CHECKS ?= lock,design,bench
+
+ci:
+	failed=""; \
+	signoff run signoff/l0c_quad.toml --only $(CI_CHECKS) || failed="$$failed bench-quad"; \
+	signoff run signoff/l0c_top.toml --only $(CI_CHECKS) || failed="$$failed bench-top"; \
+	$(MAKE) $(QUAD_PLACED_DEF) || failed="$$failed place"; \
+	$(MAKE) build/equiv/l0c_quad_placed/equivalent || failed="$$failed equiv"; \
+	$(MAKE) early QUAD_EARLY=$(QUAD_PLACED_DEF) || failed="$$failed early"; \
+	$(MAKE) check-floorplan || failed="$$failed floorplan"; \
+	test -z "$$failed" || { echo "ci failed:$$failed"; exit 1; }
+
+# sign-off of every level, partition first
+signoff: gds-quad gds-top
+	signoff run signoff/l0c_quad.toml
+	signoff run signoff/l0c_top.toml

@@ -1,0 +1,93 @@
+{
+  "top": "l0c_top",
+  "files": [
+    "rtl/l0c_clock_gate.sv",
+    "rtl/l0c_sram_2p.sv",
+    "rtl/l0c_reset_sync.sv",
+    "rtl/l0c_sram_1p.sv",
+    "rtl/l0c_reg_slice.sv",
+    "rtl/l0c_merge2.sv",
+    "rtl/l0c_input_check.sv",
+    "rtl/l0c_page_manager.sv",
+    "rtl/l0c_quad_csr.sv",
+    "rtl/l0c_quad.sv",
+    "rtl/l0c_timebase.sv",
+    "rtl/l0c_frame_close.sv",
+    "rtl/l0c_dup_filter.sv",
+    "rtl/l0c_framer.sv",
+    "rtl/l0c_packet_buffer.sv",
+    "rtl/l0c_axil_regs.sv",
+    "rtl/l0c_csr_bridge.sv",
+    "rtl/l0c_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 7.5,
+      "target_ns": 7.5
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 15.0,
+      "target_ns": 15.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "l0c_tb",
+    "files": [
+      "model/l0c_model_pkg.sv",
+      "tb/l0c_tb_pkg.sv",
+      "tb/l0c_tb.sv"
+    ],
+    "inc": [],
+    "plusargs": [
+      "+test=smoke",
+      "+test=workload",
+      "+test=latency",
+      "+test=timeout",
+      "+test=skew",
+      "+test=silent",
+      "+test=backpressure",
+      "+test=dupfilter",
+      "+test=burst",
+      "+test=registers",
+      "+test=resets",
+      "+test=random +seed=1"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/l0c_model_pkg.sv",
+  "platform": "ihp-sg13g2",
+  "macros": [
+    "l0c_quad",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
+  "flow": {
+    "config": "flow/l0c_top/config.mk",
+    "sdc": [
+      "constraints/l0c_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_primitives_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

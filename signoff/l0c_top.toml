@@ -1,0 +1,65 @@
+include = "signoff/l0c_top.limits.toml"
+design = "design.json"
+related_clocks = [["clk", "reg_clk"]]
+
+[vars]
+flow = "build/flow/l0c_top/results/ihp-sg13g2/l0c_top/base"
+quad = "build/flow/l0c_quad/results/ihp-sg13g2/l0c_quad/base"
+views = "build/flow/l0c_quad/views"
+
+[files]
+synth = "build/synth/l0c_top/l0c_top.v"
+def = "$flow/6_final.def"
+gds = "$flow/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/l0c_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/l0c_top.shift.sdc"]
+
+[[macro]]
+name = "l0c_quad"
+lef = "$views/l0c_quad.lef"
+gds = "$quad/6_final.gds"
+lib = { slow = "$views/l0c_quad_slow.lib", typical = "$views/l0c_quad_typ.lib", fast = "$views/l0c_quad_fast.lib" }
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "raw resets from outside the core, each sampled on D by the three-flop synchronizer of its own clock"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout flow swaps in scan flops and stitches the chains; the RTL only declares the scan ports and chains the partitions' ports"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches that the scan stitching puts where a chain passes from one clock tree to another"
+
+[[allow]]
+what = "constant_output"
+names = ["axil_bresp"]
+reason = "every write completes with OKAY, writes to read-only and unmapped addresses included, as the register map specifies"
+
+[[allow]]
+what = "unread_input"
+names = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]"]
+reason = "the registers are 32-bit words on word addresses, so the two low byte-address bits select nothing"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "axil_wdata[16]", "axil_wdata[17]", "axil_wdata[18]", "axil_wdata[19]",
+  "axil_wdata[20]", "axil_wdata[21]", "axil_wdata[22]", "axil_wdata[23]",
+  "axil_wdata[24]", "axil_wdata[25]", "axil_wdata[26]", "axil_wdata[27]",
+  "axil_wdata[28]", "axil_wdata[29]", "axil_wdata[30]", "axil_wdata[31]",
+  "axil_wstrb[2]", "axil_wstrb[3]",
+]
+reason = "no writable register holds a bit above 15 (CTRL, TIMEOUT and DUP_CFG), so the upper half of a write and its strobes are not stored"
