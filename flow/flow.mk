@@ -1,0 +1,129 @@
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+FLOW_BUILD := $(PROJECT_DIR)/build/flow
+FLOW_THREADS ?= 8
+PYTHON3 ?= python3
+PICTURE_EXE ?= openroad
+
+ifeq ($(OPENROAD_EXE),)
+$(error OPENROAD_EXE names no router; include the tools' make include first)
+endif
+
+# one call of the stock flow for a level; NAME_NETLIST and NAME_SDC override its inputs
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk WORK_HOME=$(FLOW_BUILD)/$(1) \
+  NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(OPENROAD_EXE) \
+  $(if $($(1)_NETLIST),SYNTH_NETLIST_FILES=$(abspath $($(1)_NETLIST))) \
+  $(if $($(1)_SDC),SDC_FILE=$(abspath $($(1)_SDC)))
+
+# step, the step before it, the stage whose inputs it reads, the stock targets that make it
+FLOW_STEPS := \
+  1_synth:none:synth:do-yosys,do-1_synth \
+  2_1_floorplan:1_synth:floorplan:do-2_1_floorplan \
+  2_2_floorplan_macro:2_1_floorplan:floorplan:do-2_2_floorplan_macro \
+  2_3_floorplan_tapcell:2_2_floorplan_macro:floorplan:do-2_3_floorplan_tapcell \
+  2_4_floorplan_pdn:2_3_floorplan_tapcell:floorplan:do-2_4_floorplan_pdn \
+  2_floorplan:2_4_floorplan_pdn:floorplan:do-2_floorplan,do-2_floorplan.sdc \
+  3_1_place_gp_skip_io:2_floorplan:place:do-3_1_place_gp_skip_io \
+  3_2_place_iop:3_1_place_gp_skip_io:place:do-3_2_place_iop \
+  3_3_place_gp:3_2_place_iop:place:do-3_3_place_gp \
+  3_4_place_resized:3_3_place_gp:place:do-3_4_place_resized \
+  3_5_place_dp:3_4_place_resized:place:do-3_5_place_dp \
+  3_place:3_5_place_dp:place:do-3_place,do-3_place.sdc
+
+field = $(word $(2),$(subst :, ,$(1)))
+comma := ,
+
+# a step remakes its database when the one before it is newer or its stage's inputs changed
+define step_rule
+$$($(1)_RESULTS)/$(call field,$(2),1).odb: \
+    $(if $(filter-out none,$(call field,$(2),2)),$$($(1)_RESULTS)/$(call field,$(2),2).odb) \
+    $$($(1)_STAMPS)/$(call field,$(2),3).digest
+	$$(call orfs,$(1)) $(subst $(comma), ,$(call field,$(2),4))
+endef
+
+define level_rules
+$(1)_RESULTS := $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
+$(1)_LOGS := $(FLOW_BUILD)/$(1)/logs/ihp-sg13g2/$(1)/base
+$(1)_STAMPS := $(FLOW_BUILD)/$(1)/stamps
+$(1)_REPORTS := $(FLOW_BUILD)/$(1)/reports/ihp-sg13g2/$(1)/base
+
+$$($(1)_STAMPS)/%.digest: FORCE
+	@mkdir -p $$(@D)
+	@$$(call orfs,$(1)) print-ISSUE_VARIABLES | $(PYTHON3) $(FLOW_DIR)/stage_digest.py $$* $$@
+
+$(foreach step,$(FLOW_STEPS),$(call step_rule,$(1),$(step))
+)
+
+$$($(1)_RESULTS)/3_place.def: $$($(1)_RESULTS)/3_place.odb $(FLOW_DIR)/scripts/report_place.tcl
+	$$(call orfs,$(1)) RUN_SCRIPT=$(FLOW_DIR)/scripts/report_place.tcl RUN_LOG_NAME_STEM=3_report run
+	$(PYTHON3) $(FLOW_DIR)/check_log.py $$($(1)_LOGS)/1_synth.log $$($(1)_LOGS)/3_report.log
+
+$(FLOW_BUILD)/$(1)/$(1)_place.png: $$($(1)_RESULTS)/3_place.def $(FLOW_DIR)/scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen $$(call orfs,$(1)) OPENROAD_EXE=$$(shell command -v $(PICTURE_EXE)) \
+	  DEF_FILE=$$< IMAGE_FILE=$$@ RUN_SCRIPT=$(FLOW_DIR)/scripts/picture.tcl RUN_LOG_NAME_STEM=picture run
+endef
+
+$(eval $(call level_rules,l0c_quad))
+$(eval $(call level_rules,l0c_top))
+
+# partition views for the top, one session a corner, from constraints without driving cells
+QUAD_VIEWS := $(FLOW_BUILD)/l0c_quad/views
+$(QUAD_VIEWS)/l0c_quad.sdc: $(l0c_quad_RESULTS)/3_place.odb
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $(l0c_quad_RESULTS)/3_place.sdc > $@
+
+$(QUAD_VIEWS)/l0c_quad_%.lib: $(QUAD_VIEWS)/l0c_quad.sdc $(FLOW_DIR)/scripts/views.tcl
+	$(call orfs,l0c_quad) CORNERS=$* VIEW_SDC=$< VIEW_DIR=$(QUAD_VIEWS) \
+	  RUN_SCRIPT=$(FLOW_DIR)/scripts/views.tcl RUN_LOG_NAME_STEM=views_$* run
+
+$(QUAD_VIEWS)/l0c_quad.lef: $(QUAD_VIEWS)/l0c_quad_slow.lib
+
+QUAD_VIEW_FILES := $(QUAD_VIEWS)/l0c_quad.lef $(QUAD_VIEWS)/l0c_quad_slow.lib $(QUAD_VIEWS)/l0c_quad_fast.lib
+QUAD_SLOW_LIB := $(QUAD_VIEWS)/l0c_quad_slow.lib
+$(l0c_top_STAMPS)/synth.digest $(l0c_top_STAMPS)/floorplan.digest $(l0c_top_STAMPS)/place.digest: $(QUAD_VIEW_FILES)
+
+# floorplan and scan targets of the placed levels
+KIT_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+CHECK_FLOORPLAN := $(PYTHON3) $(PROJECT_DIR)/scripts/check_floorplan.py
+
+check-floorplan: check-floorplan-quad check-floorplan-fails
+
+check-floorplan-quad: $(l0c_quad_RESULTS)/3_place.def
+	$(CHECK_FLOORPLAN) quad $(FLOW_DIR)/l0c_quad/config.mk $< $(KIT_LEFS)
+
+check-floorplan-top: $(l0c_top_RESULTS)/3_place.def $(l0c_quad_RESULTS)/3_place.def $(QUAD_VIEWS)/l0c_quad.lef
+	$(CHECK_FLOORPLAN) top $(FLOW_DIR)/l0c_top/config.mk $(l0c_top_RESULTS)/3_place.def \
+	  $(l0c_quad_RESULTS)/3_place.def $(KIT_LEFS) $(QUAD_VIEWS)/l0c_quad.lef
+
+# the check must reject a partition that breaks the plan
+check-floorplan-fails:
+	! $(CHECK_FLOORPLAN) quad $(FLOW_DIR)/l0c_quad/config.mk \
+	  $(PROJECT_DIR)/tests/cases/l0c_quad_bad_floorplan.def $(KIT_LEFS)
+
+# vertical routes past the partition's SRAM strips, at a global route of the placed design
+$(l0c_quad_REPORTS)/3_corridors.rpt: $(l0c_quad_RESULTS)/3_place.odb $(FLOW_DIR)/scripts/corridors.tcl
+	$(call orfs,l0c_quad) RUN_SCRIPT=$(FLOW_DIR)/scripts/corridors.tcl RUN_LOG_NAME_STEM=3_corridors run
+	cat $@
+
+# the flow must stop on a constraint that matches nothing and on inputs without a budget;
+# the second case is the partition's constraints with the TDC data inputs left out
+FLOW_CASES := $(FLOW_BUILD)/cases
+flow-checks-fail:
+	! $(PYTHON3) $(FLOW_DIR)/check_log.py $(PROJECT_DIR)/tests/cases/flow_unmatched_constraint.log
+	mkdir -p $(FLOW_CASES)
+	sed 's/tdc_valid\* tdc_data\*/tdc_valid*/' $(PROJECT_DIR)/constraints/l0c_quad.func.sdc > $(FLOW_CASES)/no_tdc_data_delay.sdc
+	! $(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk FLOW_BUILD=$(FLOW_CASES) \
+	  l0c_quad_SDC=$(FLOW_CASES)/no_tdc_data_delay.sdc $(FLOW_CASES)/l0c_quad/results/ihp-sg13g2/l0c_quad/base/3_place.def
+
+.PHONY: FORCE place-quad place-top views-quad pictures corridors-quad flow-checks-fail \
+  check-floorplan check-floorplan-quad check-floorplan-top check-floorplan-fails
+FORCE:
+
+corridors-quad: $(l0c_quad_REPORTS)/3_corridors.rpt
+place-quad: $(l0c_quad_RESULTS)/3_place.def
+views-quad: $(QUAD_VIEW_FILES)
+place-top: $(l0c_top_RESULTS)/3_place.def
+pictures: $(FLOW_BUILD)/l0c_quad/l0c_quad_place.png $(FLOW_BUILD)/l0c_top/l0c_top_place.png

@@ -1,0 +1,57 @@
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_2P = RM_IHPSG13_2P_256x32_c2_bm_bist
+
+export DESIGN_NAME = l0c_quad
+export PLATFORM = ihp-sg13g2
+
+# kit views, both corners
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM_2P).lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM_2P).gds
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM_2P)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM_2P)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM_2P)_typ_1p20V_25C.lib
+export CORNERS = slow fast
+
+# helpers that the hooks share
+export L0C_COMMON_TCL = $(FLOW_DIR)/scripts/common.tcl
+
+# synthesis
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/l0c_quad/l0c_quad.v
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/l0c_quad.func.sdc
+export TEST_PINS_FREE = 1
+export POST_SYNTH_TCL = $(FLOW_DIR)/scripts/derate.tcl
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/l0c_quad/outline.tcl
+export L0C_CORRIDOR_WIDTH = 29
+export L0C_SOUTH_STRIP_ROWS = 10
+export L0C_CELL_GROWTH = 0.20
+export L0C_CELL_DENSITY = 0.55
+export L0C_CHANNEL_SHARES = 0.40 0.40 0.20
+export MAKE_TRACKS = $(FLOW_DIR)/scripts/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/scripts/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
+export IO_CONSTRAINTS = $(FLOW_DIR)/l0c_quad/pins.tcl
+export L0C_PIN_PITCH = 1.92
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/l0c_quad/macros.tcl
+export MACRO_PLACE_HALO = 1 3.78
+export PDN_TCL = $(FLOW_DIR)/l0c_quad/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/scripts/check_supply.tcl
+
+# placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export L0C_LOCKUP_LATCH = sg13g2_dllrq_1
+export L0C_TIE_HIGH = sg13g2_tiehi L_HI
+
+# clock tree, for the next stages
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export HOLD_SLACK_MARGIN = 0.1
+
+# finishing
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,0 +1,64 @@
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+SRAM_1P = RM_IHPSG13_1P_256x64_c2_bm_bist
+QUAD_VIEWS = $(abspath $(WORK_HOME)/../l0c_quad/views)
+
+export DESIGN_NAME = l0c_top
+export PLATFORM = ihp-sg13g2
+
+# kit views and the placed partition's views, both corners
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM_1P).lef $(QUAD_VIEWS)/l0c_quad.lef
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM_1P).gds
+export ADDITIONAL_SLOW_LIBS = $(PLATFORM_DIR)/lib/$(SRAM_1P)_slow_1p08V_125C.lib $(QUAD_VIEWS)/l0c_quad_slow.lib
+export ADDITIONAL_FAST_LIBS = $(PLATFORM_DIR)/lib/$(SRAM_1P)_fast_1p32V_m55C.lib $(QUAD_VIEWS)/l0c_quad_fast.lib
+export ADDITIONAL_TYP_LIBS = $(PLATFORM_DIR)/lib/$(SRAM_1P)_typ_1p20V_25C.lib
+export CORNERS = slow fast
+
+# helpers that the hooks share
+export L0C_COMMON_TCL = $(FLOW_DIR)/scripts/common.tcl
+export L0C_PARTITION = l0c_quad
+
+# synthesis
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/l0c_top/l0c_top.v
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/l0c_top.func.sdc
+export TEST_PINS_FREE = 1
+export POST_SYNTH_TCL = $(FLOW_DIR)/scripts/derate.tcl
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/l0c_top/outline.tcl
+export L0C_UTILIZATION = 0.52
+export L0C_ASPECT = 1.5
+export L0C_CELL_GROWTH = 0.20
+export L0C_PARTITION_GROWTH = 0.10
+export L0C_PARTITION_AREAS = $(shell cat $(QUAD_VIEWS)/l0c_quad.area 2>/dev/null)
+export L0C_CHANNEL_WIDTH = 10
+export L0C_EDGE_MARGIN = 10
+export L0C_SOUTH_STRIP_ROWS = 8
+export MAKE_TRACKS = $(FLOW_DIR)/scripts/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/scripts/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal2
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
+export PRE_MACRO_PLACE_TCL = $(FLOW_DIR)/l0c_top/keepout.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/l0c_top/macros.tcl
+export MACRO_PLACE_HALO = 1 3.78
+export L0C_SRAM_GAP = 20
+export L0C_NORTH_MARGIN = 30
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/l0c_top/pins.tcl
+export L0C_PIN_PITCH = 1.92
+export PDN_TCL = $(FLOW_DIR)/l0c_top/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/scripts/check_supply.tcl
+
+# placement
+export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export L0C_LOCKUP_LATCH = sg13g2_dllrq_1
+export L0C_TIE_HIGH = sg13g2_tiehi L_HI
+
+# clock tree, for the next stages
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export HOLD_SLACK_MARGIN = 0.1
+
+# finishing
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
