@@ -1,0 +1,16 @@
+Runs
+====
+
+Each run that decided something has a record in this folder. Timing is at the slow corner
+(1.08 V, 125 C). Synthesis times with ideal clocks and wires by fan-out, and does not time
+hold. Area is the standard-cell area, without SRAMs and hardened partitions.
+
+=====================  =========  ==============  ========  ========  =========  ========  =====  ============
+Run                    Level      Stage reached   WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC    Area (um2)
+=====================  =========  ==============  ========  ========  =========  ========  =====  ============
+``synth-01``           l0c_quad   synthesis       -0.176    -0.176    not timed  n/a       n/a    212,031
+``synth-01``           l0c_top    synthesis       -1.585    -49.729   not timed  n/a       n/a    192,530
+``place-01``           l0c_quad   placement       -0.115    -1.671    -0.560     n/a       n/a    270,288
+``place-02``           l0c_top    placement       -0.094    -0.147    -0.454     n/a       n/a    242,596
+``grt-01``             l0c_quad   global route    n/a       n/a       n/a        0         n/a    270,288
+=====================  =========  ==============  ========  ========  =========  ========  =====  ============
