@@ -28,14 +28,16 @@ KIT_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/, \
   sg13g2_stdcell/verilog/sg13g2_stdcell.v)
 
 sim: $(SIM_DIR)/l0c_tb
-	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' | \
+	mkdir -p $(SIM_DIR)
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(SIM_DIR)/runs.txt
+	failed=""; \
 	while read -r words; do \
 	  name=$$(echo $$words | tr -d '+' | tr ' ' ','); \
 	  $(SIM_DIR)/l0c_tb $$words +period_ns=$(PERIOD_NS) > $(SIM_DIR)/$$name.log 2>&1; \
-	  last=$$(tail -n 1 $(SIM_DIR)/$$name.log); \
+	  last=$$(grep -E '^BENCH (PASS|FAIL)$$' $(SIM_DIR)/$$name.log | sort -u | tr '\n' ' '); \
 	  echo "$$words: $$last"; \
-	  test "$$last" = "BENCH PASS" || failed=1; \
-	done; test -z "$$failed"
+	  test "$$last" = "BENCH PASS " || failed=1; \
+	done < $(SIM_DIR)/runs.txt; test -z "$$failed"
 
 $(SIM_DIR)/l0c_tb: $(TOP_RTL) $(BENCH_FILES)
 	mkdir -p $(SIM_DIR)

@@ -31,7 +31,11 @@ module l0c_axil_regs (
   output logic [9:0]  core_read_address,
   input  logic        core_read_done,
   input  logic        core_read_error,
-  input  logic [31:0] core_read_data
+  input  logic [31:0] core_read_data,
+  input  logic [4:0]  status_oldest,
+  input  logic [4:0]  status_drained,
+  input  logic        status_running,
+  input  logic        status_in_reset
 );
 
   localparam logic [31:0] IDENTITY = 32'h4C304301;
@@ -42,6 +46,7 @@ module l0c_axil_regs (
   localparam logic [9:0] CTRL_WORD = 10'h001;
   localparam logic [9:0] TIMEOUT_WORD = 10'h002;
   localparam logic [9:0] DUP_CFG_WORD = 10'h003;
+  localparam logic [9:0] STATUS_WORD = 10'h004;
 
   logic        address_held;
   logic [9:0]  held_address;
@@ -186,7 +191,7 @@ module l0c_axil_regs (
   // read channel, which returns the value before a write accepted in the same cycle
   assign read_word = axil_araddr[11:2];
   assign read_now = axil_arready && axil_arvalid;
-  assign read_local = read_word[9:2] == 8'd0;
+  assign read_local = read_word[9:2] == 8'd0 || read_word == STATUS_WORD;
 
   always_comb begin
     case (read_word)
@@ -194,6 +199,7 @@ module l0c_axil_regs (
       CTRL_WORD: local_value = {31'd0, dup_enable};
       TIMEOUT_WORD: local_value = {16'd0, timeout};
       DUP_CFG_WORD: local_value = {20'd0, dup_overlap, 4'd0, dup_window};
+      STATUS_WORD: local_value = {14'd0, status_in_reset, status_running, 3'd0, status_drained, 3'd0, status_oldest};
       default: local_value = '0;
     endcase
   end

@@ -10,6 +10,10 @@ module l0c_csr_bridge (
   output logic              read_done,
   output logic              read_error,
   output logic [31:0]       read_data,
+  output logic [4:0]        status_oldest,
+  output logic [4:0]        status_drained,
+  output logic              status_running,
+  output logic              status_in_reset,
   input  logic              clear_request,
 
   output logic [3:0]        csr_rd_valid,
@@ -88,6 +92,15 @@ module l0c_csr_bridge (
 
   assign read_data = answer_data;
 
+  // STATUS is captured in every reg_clk cycle and served from this side, so that it can
+  // still be read while the core domain is in reset
+  always_ff @(posedge reg_clk) begin
+    status_oldest <= core_active ? oldest_frame : 5'd0;
+    status_drained <= core_active ? drained_frame : 5'd0;
+    status_running <= core_active && running;
+    status_in_reset <= !core_active;
+  end
+
   // core side address decode
   assign board_number = 4'(read_address[9:4] - 6'd4);
   assign board_read = read_address[9:4] >= 6'd4 && read_address[9:4] < 6'd20;
@@ -98,10 +111,10 @@ module l0c_csr_bridge (
       local_value = {16'd0, missed[read_address[3:0]]};
     end else if (read_address[9:2] == 8'd1) begin
       case (read_address[1:0])
-        2'd0: local_value = {14'd0, ~core_active, running, 3'd0, drained_frame, 3'd0, oldest_frame};
         2'd1: local_value = frames_closed;
         2'd2: local_value = frames_timeout;
-        default: local_value = dup_dropped;
+        2'd3: local_value = dup_dropped;
+        default: local_value = '0;
       endcase
     end
   end

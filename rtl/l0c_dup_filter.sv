@@ -163,13 +163,29 @@ module l0c_dup_filter (
     end
   end
 
+  // drop counter in two halves, the upper one a cycle behind the carry, which the output
+  // adds while it is on its way
+  logic [15:0] dropped_low;
+  logic [15:0] dropped_high;
+  logic        dropped_carry;
+
   always_ff @(posedge clk) begin
     if (!rst_n || counter_clear) begin
-      dropped <= '0;
-    end else if (a_move && duplicate) begin
-      dropped <= dropped + 32'd1;
+      dropped_low <= '0;
+      dropped_high <= '0;
+      dropped_carry <= 1'b0;
+    end else begin
+      dropped_carry <= a_move && duplicate && dropped_low == 16'hffff;
+      if (dropped_carry) begin
+        dropped_high <= dropped_high + 16'd1;
+      end
+      if (a_move && duplicate) begin
+        dropped_low <= dropped_low + 16'd1;
+      end
     end
   end
+
+  assign dropped = {dropped_high + 16'(dropped_carry), dropped_low};
 
   assign out_valid = b_valid;
   assign out_last = b_last;

@@ -1,5 +1,5 @@
 module l0c_frame_close #(
-  parameter int OPEN_FRAMES = 8
+  parameter int OPEN_FRAMES = 12
 ) (
   input  logic              clk,
   input  logic              rst_n,
@@ -145,7 +145,14 @@ module l0c_frame_close #(
       close_restart <= 1'b0;
       close_hold <= 1'b0;
     end else begin
-      due_time <= late_frames;
+      // the effective time clears one cycle after the restart and reaches due_time a
+      // cycle later, so nothing is due until then, or the old burst's time would close
+      // the first new frames at once
+      if (restart_now || close_restart) begin
+        due_time <= '0;
+      end else begin
+        due_time <= late_frames;
+      end
       window_full <= pending_frames == WINDOW;
       close_valid <= close_now;
       close_restart <= restart_now;
@@ -266,23 +273,55 @@ module l0c_frame_close #(
   assign header_frame = head_sequence[4:0];
 
   // close counters
+  // the upper halves take the carry of the lower halves a cycle late, so that no 32-bit
+  // ripple has to fit in one period, and the outputs add a carry still on its way
+  logic [15:0] closed_low;
+  logic [15:0] closed_high;
+  logic        closed_carry;
+  logic [15:0] timeout_low;
+  logic [15:0] timeout_high;
+  logic        timeout_carry;
+  logic [15:0] missed_event;
+
   always_ff @(posedge clk) begin
     if (!rst_n || counter_clear) begin
-      frames_closed <= '0;
-      frames_timeout <= '0;
+      closed_low <= '0;
+      closed_high <= '0;
+      closed_carry <= 1'b0;
+      timeout_low <= '0;
+      timeout_high <= '0;
+      timeout_carry <= 1'b0;
+      missed_event <= '0;
       missed <= '0;
-    end else if (close_now) begin
-      frames_closed <= frames_closed + 32'd1;
-      if (!complete) begin
-        frames_timeout <= frames_timeout + 32'd1;
+    end else begin
+      closed_carry <= close_now && closed_low == 16'hffff;
+      timeout_carry <= close_now && !complete && timeout_low == 16'hffff;
+      if (closed_carry) begin
+        closed_high <= closed_high + 16'd1;
       end
+      if (timeout_carry) begin
+        timeout_high <= timeout_high + 16'd1;
+      end
+      if (close_now) begin
+        closed_low <= closed_low + 16'd1;
+        if (!complete) begin
+          timeout_low <= timeout_low + 16'd1;
+        end
+      end
+
+      // MISSED counts from the registered mask of a close, a cycle after it, to keep the
+      // close decision away from sixteen incrementers
+      missed_event <= close_now ? ~row_now[0] : 16'd0;
       for (int b = 0; b < 16; b++) begin
-        if (!row_now[0][b] && missed[b] != 16'hffff) begin
+        if (missed_event[b] && missed[b] != 16'hffff) begin
           missed[b] <= missed[b] + 16'd1;
         end
       end
     end
   end
+
+  assign frames_closed = {closed_high + 16'(closed_carry), closed_low};
+  assign frames_timeout = {timeout_high + 16'(timeout_carry), timeout_low};
 
   assign oldest_frame = oldest;
   assign drained_frame = drained;

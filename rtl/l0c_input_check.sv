@@ -1,5 +1,5 @@
 module l0c_input_check #(
-  parameter int OPEN_FRAMES = 8
+  parameter int OPEN_FRAMES = 12
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -146,15 +146,19 @@ module l0c_input_check #(
   end
 
   // lag update
+  // both new values come from registered state alongside the accept decision, which then
+  // only picks one, because the adder behind the decision did not fit the period
   logic [4:0] frame_step;
   logic [7:0] step;
-  logic [7:0] lag_next;
+  logic [7:0] lag_closed;
+  logic [7:0] lag_marked;
   logic       saturated;
 
   assign frame_step = frame - board_frame;
   assign step       = {{3{frame_step[4]}}, frame_step};
-  assign lag_next   = lag + {7'd0, close_valid} - (marker_accept ? step : 8'd0);
-  assign saturated  = close_valid & ~marker_accept & (lag == 8'd127);
+  assign lag_closed = lag + {7'd0, close_valid};
+  assign lag_marked = lag_closed - step;
+  assign saturated  = close_valid & (lag == 8'd127);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -163,13 +167,11 @@ module l0c_input_check #(
     end else if (close_restart) begin
       board_frame <= '0;
       lag         <= '0;
-    end else begin
-      if (marker_accept) begin
-        board_frame <= frame;
-      end
-      if (!saturated) begin
-        lag <= lag_next;
-      end
+    end else if (marker_accept) begin
+      board_frame <= frame;
+      lag         <= lag_marked;
+    end else if (!saturated) begin
+      lag <= lag_closed;
     end
   end
 

@@ -19,7 +19,8 @@ module l0c_packet_buffer (
   logic [9:0]  read_address;
   logic [9:0]  stored;
   logic        empty;
-  logic [1:0]  waiting;
+  logic [1:0]  pending;
+  logic [1:0]  landed;
   logic        take_bank;
   logic        hold_valid;
   logic [63:0] hold_data;
@@ -30,31 +31,39 @@ module l0c_packet_buffer (
   logic        write;
   logic        read;
   logic        capture;
+  logic [1:0]  move;
   logic [1:0]  bank_enable;
   logic [1:0]  bank_write;
   logic [7:0]  bank_address [2];
   logic [63:0] bank_data [2];
+  logic [63:0] bank_word [2];
 
   assign stored = write_address - read_address;
   assign empty = write_address == read_address;
 
-  // while nothing is stored or waiting on the read pins, words skip the memories
-  assign pass = in_valid && empty && waiting == 2'b00 && (!hold_valid || !link_valid);
+  // while nothing is stored or on its way out of the memories, words skip them
+  assign pass = in_valid && empty && (pending | landed) == 2'b00 && (!hold_valid || !link_valid);
   assign write = in_valid && !pass;
 
-  // a write takes its bank first, and the read waits a cycle
-  assign read = !empty && !waiting[read_address[0]] && !(write && write_address[0] == read_address[0]);
-
-  // the macro keeps A_DOUT until its next read, so read data can wait on the pins
+  // a read word waits on the macro pins (pending) until the register beside its bank is
+  // free, and there (landed) until the output register takes it. Neither step looks at
+  // link_ready, so the link input stays off the memory pins.
   assign link_free = !link_valid || link_ready;
   assign hold_free = !hold_valid || link_free;
-  assign capture = waiting[take_bank] && hold_free;
+  assign capture = landed[take_bank] && hold_free;
+  assign move = pending & ~landed;
+
+  // a write takes its bank first, and the read waits a cycle. Nothing passes while words
+  // are stored, so in_valid stands for the write here.
+  assign read = !empty && !(pending[read_address[0]] && landed[read_address[0]]) &&
+                !(in_valid && write_address[0] == read_address[0]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_address <= '0;
       read_address <= '0;
-      waiting <= 2'b00;
+      pending <= 2'b00;
+      landed <= 2'b00;
       take_bank <= 1'b0;
       space <= 1'b0;
     end else begin
@@ -66,9 +75,14 @@ module l0c_packet_buffer (
       end
       for (int i = 0; i < 2; i++) begin
         if (read && read_address[0] == i[0]) begin
-          waiting[i] <= 1'b1;
+          pending[i] <= 1'b1;
+        end else if (move[i]) begin
+          pending[i] <= 1'b0;
+        end
+        if (move[i]) begin
+          landed[i] <= 1'b1;
         end else if (capture && take_bank == i[0]) begin
-          waiting[i] <= 1'b0;
+          landed[i] <= 1'b0;
         end
       end
       if (capture) begin
@@ -78,7 +92,7 @@ module l0c_packet_buffer (
     end
   end
 
-  // memories, even and odd words
+  // memories, even and odd words, each with its output register beside the macro
   for (genvar i = 0; i < 2; i++) begin : g_bank
     assign bank_write[i] = write && write_address[0] == i[0];
     assign bank_enable[i] = bank_write[i] || (read && read_address[0] == i[0]);
@@ -93,6 +107,12 @@ module l0c_packet_buffer (
       .wr_data   (in_data),
       .rd_data   (bank_data[i])
     );
+
+    always_ff @(posedge clk) begin
+      if (move[i]) begin
+        bank_word[i] <= bank_data[i];
+      end
+    end
   end
 
   // output register (edge 17) and link register (edge 18)
@@ -116,7 +136,7 @@ module l0c_packet_buffer (
     if (pass) begin
       hold_data <= in_data;
     end else if (capture) begin
-      hold_data <= bank_data[take_bank];
+      hold_data <= bank_word[take_bank];
     end
     if (link_free && hold_valid) begin
       link_data <= hold_data;

@@ -1,5 +1,5 @@
 module l0c_page_manager #(
-  parameter int OPEN_FRAMES = 8
+  parameter int OPEN_FRAMES = 12
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -248,23 +248,30 @@ module l0c_page_manager #(
   end
 
   // free pages
+  // the lowest free page is found within each group of four and then across the groups,
+  // which keeps the search two short priority steps deep instead of a 16-bit carry
   logic [15:0] pool;
-  logic [15:0] pick;
+  logic [2:0]  group_free;
+  logic [1:0]  group_low [4];
+  logic [1:0]  pick_group;
   logic [3:0]  pick_page;
+  logic [15:0] pick;
 
   always_comb begin
     pool = free_mask;
     if (release_valid) begin
       pool[release_page] = 1'b1;
     end
-    pick      = pool & (~pool + 16'd1);
-    pick_page = '0;
-    for (int p = 0; p < 16; p++) begin
-      if (pick[p]) begin
-        pick_page = 4'(p);
-      end
-    end
   end
+
+  for (genvar g = 0; g < 4; g++) begin : g_group
+    assign group_low[g] = pool[4*g] ? 2'd0 : pool[4*g+1] ? 2'd1 : pool[4*g+2] ? 2'd2 : 2'd3;
+  end
+
+  assign group_free = {|pool[11:8], |pool[7:4], |pool[3:0]};
+  assign pick_group = group_free[0] ? 2'd0 : group_free[1] ? 2'd1 : group_free[2] ? 2'd2 : 2'd3;
+  assign pick_page  = {pick_group, group_low[pick_group]};
+  assign pick       = (|pool) ? 16'd1 << pick_page : 16'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -356,8 +363,10 @@ module l0c_page_manager #(
   assign out_data  = hold_valid[0] ? hold_data[0] : capture_data;
 
   // invariants
-  hold_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(capture_valid & ~pop & (&hold_valid)));
-  no_spare_page: assert property (@(posedge clk) disable iff (!rst_n) !(allocate & ~spare_valid));
-  store_to_closed: assert property (@(posedge clk) disable iff (!rst_n) !(word_store & (|(match & drain_sel)) & frame_closed));
+  // the checks wait for rst_n to be a known 1, because in a four-state simulation the reset
+  // pipeline and the state behind it stay unknown until reset has reached them
+  hold_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(capture_valid & ~pop & (&hold_valid)));
+  no_spare_page: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(allocate & ~spare_valid));
+  store_to_closed: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(word_store & (|(match & drain_sel)) & frame_closed));
 
 endmodule

@@ -1,5 +1,5 @@
 module l0c_quad #(
-  parameter int OPEN_FRAMES = 8
+  parameter int OPEN_FRAMES = 12
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -32,6 +32,13 @@ module l0c_quad #(
   output logic [31:0]  csr_rd_data
 );
 
+  // reset, registered once more at the north edge so that its tree has a whole cycle
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // close broadcast, registered at the north edge and fanned out from here
   logic       close_valid_q;
   logic [4:0] close_frame_q;
@@ -39,8 +46,8 @@ module l0c_quad #(
   logic       close_hold_q;
   logic [4:0] oldest_open;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
       close_valid_q   <= 1'b0;
       close_frame_q   <= '0;
       close_restart_q <= 1'b0;
@@ -53,8 +60,8 @@ module l0c_quad #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
       oldest_open <= '0;
     end else if (close_restart_q) begin
       oldest_open <= '0;
@@ -90,7 +97,7 @@ module l0c_quad #(
       .OPEN_FRAMES (OPEN_FRAMES)
     ) u_input_check (
       .clk           (clk),
-      .rst_n         (rst_n),
+      .rst_n         (reset_n),
       .tdc_valid     (tdc_valid[b]),
       .tdc_ready     (tdc_ready[b]),
       .tdc_data      (tdc_data[32*b +: 32]),
@@ -115,7 +122,7 @@ module l0c_quad #(
       .OPEN_FRAMES (OPEN_FRAMES)
     ) u_page_manager (
       .clk           (clk),
-      .rst_n         (rst_n),
+      .rst_n         (reset_n),
       .scan_en       (scan_en),
       .word_frame    (word_frame),
       .word_store    (word_store),
@@ -171,7 +178,7 @@ module l0c_quad #(
     .WIDTH (29)
   ) u_merge_low (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (reset_n),
     .a_valid   (board_valid[0]),
     .a_ready   (board_ready[0]),
     .a_last    (board_last[0]),
@@ -190,7 +197,7 @@ module l0c_quad #(
     .WIDTH (29)
   ) u_merge_high (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (reset_n),
     .a_valid   (board_valid[2]),
     .a_ready   (board_ready[2]),
     .a_last    (board_last[2]),
@@ -209,7 +216,7 @@ module l0c_quad #(
     .WIDTH (29)
   ) u_merge_all (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (reset_n),
     .a_valid   (low_valid),
     .a_ready   (low_ready),
     .a_last    (low_last),
@@ -228,7 +235,7 @@ module l0c_quad #(
     .WIDTH (30)
   ) u_drain_slice (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (reset_n),
     .in_valid  (merged_valid),
     .in_ready  (merged_ready),
     .in_data   ({merged_last, merged_data}),
@@ -240,7 +247,7 @@ module l0c_quad #(
   // counters on the register path
   l0c_quad_csr u_csr (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_n),
     .scan_en      (scan_en),
     .stored_event (stored_event),
     .late_event   (late_event),

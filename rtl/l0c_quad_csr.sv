@@ -32,30 +32,52 @@ module l0c_quad_csr (
   end
 
   // counters
-  logic [31:0] stored_count [4];
+  // STORED and HELD are split into halves, and the upper half takes the carry of the
+  // lower one a cycle later, so that no 32-bit ripple has to fit in one period
+  logic [15:0] stored_low   [4];
+  logic [15:0] stored_high  [4];
+  logic [3:0]  stored_carry;
   logic [15:0] late_count   [4];
-  logic [31:0] held_count   [4];
+  logic [15:0] held_low     [4];
+  logic [15:0] held_high    [4];
+  logic [3:0]  held_carry;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stored_count <= '{default: '0};
+      stored_low   <= '{default: '0};
+      stored_high  <= '{default: '0};
+      stored_carry <= '0;
       late_count   <= '{default: '0};
-      held_count   <= '{default: '0};
+      held_low     <= '{default: '0};
+      held_high    <= '{default: '0};
+      held_carry   <= '0;
     end else begin
       for (int b = 0; b < 4; b++) begin
         if (clear) begin
-          stored_count[b] <= '0;
+          stored_low[b]   <= '0;
+          stored_high[b]  <= '0;
+          stored_carry[b] <= 1'b0;
           late_count[b]   <= '0;
-          held_count[b]   <= '0;
+          held_low[b]     <= '0;
+          held_high[b]    <= '0;
+          held_carry[b]   <= 1'b0;
         end else begin
+          stored_carry[b] <= stored_event[b] & (&stored_low[b]);
+          held_carry[b]   <= held_event[b] & (&held_low[b]);
           if (stored_event[b]) begin
-            stored_count[b] <= stored_count[b] + 32'd1;
+            stored_low[b] <= stored_low[b] + 16'd1;
+          end
+          if (stored_carry[b]) begin
+            stored_high[b] <= stored_high[b] + 16'd1;
           end
           if (late_event[b] & ~(&late_count[b])) begin
             late_count[b] <= late_count[b] + 16'd1;
           end
           if (held_event[b]) begin
-            held_count[b] <= held_count[b] + 32'd1;
+            held_low[b] <= held_low[b] + 16'd1;
+          end
+          if (held_carry[b]) begin
+            held_high[b] <= held_high[b] + 16'd1;
           end
         end
       end
@@ -63,21 +85,38 @@ module l0c_quad_csr (
   end
 
   // read select
-  logic [31:0] selected;
+  logic [15:0] selected_high;
+  logic        selected_carry;
+  logic [15:0] selected_low;
 
   always_comb begin
+    selected_high  = '0;
+    selected_carry = 1'b0;
+    selected_low   = '0;
     case (request_addr[3:0])
-      4'd0:    selected = stored_count[request_addr[5:4]];
-      4'd1:    selected = {16'd0, late_count[request_addr[5:4]]};
-      4'd2:    selected = held_count[request_addr[5:4]];
-      default: selected = '0;
+      4'd0: begin
+        selected_high  = stored_high[request_addr[5:4]];
+        selected_carry = stored_carry[request_addr[5:4]];
+        selected_low   = stored_low[request_addr[5:4]];
+      end
+      4'd1: begin
+        selected_low   = late_count[request_addr[5:4]];
+      end
+      4'd2: begin
+        selected_high  = held_high[request_addr[5:4]];
+        selected_carry = held_carry[request_addr[5:4]];
+        selected_low   = held_low[request_addr[5:4]];
+      end
+      default: ;
     endcase
   end
+
 
   // read and output stages; the data registers are clocked only for a read and
   // in reset, so that a simulation that starts in reset still loads zeros
   logic        read_valid;
   logic [31:0] read_data;
+  logic        read_carry;
   logic        read_clk;
   logic        answer_clk;
 
@@ -107,17 +146,21 @@ module l0c_quad_csr (
 
   always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_data <= '0;
+      read_data  <= '0;
+      read_carry <= 1'b0;
     end else begin
-      read_data <= selected;
+      read_data  <= {selected_high, selected_low};
+      read_carry <= selected_carry;
     end
   end
 
+  // a carry still on its way to the upper half is added here, so that a read never sees
+  // the lower half wrapped without it
   always_ff @(posedge answer_clk or negedge rst_n) begin
     if (!rst_n) begin
       csr_rd_data <= '0;
     end else begin
-      csr_rd_data <= read_data;
+      csr_rd_data <= {read_data[31:16] + 16'(read_carry), read_data[15:0]};
     end
   end
 

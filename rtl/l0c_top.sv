@@ -1,5 +1,5 @@
 module l0c_top #(
-  parameter int OPEN_FRAMES = 8
+  parameter int OPEN_FRAMES = 12
 ) (
   input  logic         clk,
   input  logic         reg_clk,
@@ -43,7 +43,6 @@ module l0c_top #(
 
   logic              core_rst_n;
   logic              register_rst_n;
-  logic [3:0]        quad_reset_stage;
   logic [3:0]        quad_rst_n;
 
   logic [3:0]        drain_valid;
@@ -110,6 +109,10 @@ module l0c_top #(
   logic              core_read_done;
   logic              core_read_error;
   logic [31:0]       core_read_data;
+  logic [4:0]        status_oldest;
+  logic [4:0]        status_drained;
+  logic              status_running;
+  logic              status_in_reset;
 
   // resets
   l0c_reset_sync u_core_reset (
@@ -124,9 +127,10 @@ module l0c_top #(
     .rst_out_n (register_rst_n)
   );
 
+  // one stage here and one at each partition's north edge, so the partitions leave
+  // reset two edges after the core, all in the same cycle
   always_ff @(posedge clk) begin
-    quad_reset_stage <= {4{core_rst_n}};
-    quad_rst_n <= quad_reset_stage;
+    quad_rst_n <= {4{core_rst_n}};
   end
 
   // partitions
@@ -423,7 +427,11 @@ module l0c_top #(
     .core_read_address (core_read_address),
     .core_read_done    (core_read_done),
     .core_read_error   (core_read_error),
-    .core_read_data    (core_read_data)
+    .core_read_data    (core_read_data),
+    .status_oldest     (status_oldest),
+    .status_drained    (status_drained),
+    .status_running    (status_running),
+    .status_in_reset   (status_in_reset)
   );
 
   l0c_csr_bridge u_csr_bridge (
@@ -437,6 +445,10 @@ module l0c_top #(
     .read_done        (core_read_done),
     .read_error       (core_read_error),
     .read_data        (core_read_data),
+    .status_oldest    (status_oldest),
+    .status_drained   (status_drained),
+    .status_running   (status_running),
+    .status_in_reset  (status_in_reset),
     .clear_request    (clear_request),
     .csr_rd_valid     (csr_rd_valid),
     .csr_rd_addr      (csr_rd_addr),
