@@ -68,13 +68,14 @@ POPPY := poppy
 
 sim-4state: $(TOP_RTL) $(BENCH_FILES)
 	mkdir -p $(SIM_DIR)/poppy
-	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' | \
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(SIM_DIR)/poppy/runs.txt
+	failed=""; \
 	while read -r words; do \
 	  name=$$(echo $$words | tr -d '+' | tr ' ' ','); \
 	  $(POPPY) sim +define+FUNCTIONAL $(KIT_MODELS) $(TOP_RTL) $(BENCH_FILES) --top l0c_tb \
 	    $$words +period_ns=$(PERIOD_NS) > $(SIM_DIR)/poppy/$$name.log 2>&1; \
 	  status=$$?; \
-	  last=$$(tail -n 1 $(SIM_DIR)/poppy/$$name.log); \
+	  last=$$(grep -E '^BENCH (PASS|FAIL)$$' $(SIM_DIR)/poppy/$$name.log | sort -u | tr '\n' ' '); \
 	  echo "$$words: exit $$status, $$last"; \
-	  test $$status -eq 0 -a "$$last" = "BENCH PASS" || failed=1; \
-	done; test -z "$$failed"
+	  test $$status -eq 0 -a "$$last" = "BENCH PASS " || failed=1; \
+	done < $(SIM_DIR)/poppy/runs.txt; test -z "$$failed"
