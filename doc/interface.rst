@@ -564,7 +564,7 @@ addresses. Address bits 1:0 are ignored. One write and one read can be in
 progress at a time. The write address and write data can arrive in either order
 or together, and the write response follows once both have been taken.
 ``axil_bresp`` is always OKAY. ``axil_rresp`` is OKAY, or SLVERR with data 0 for
-a core-domain read during a core reset. Byte lanes whose ``axil_wstrb`` bit is 0
+a read at 0x014 or above during a core reset. Byte lanes whose ``axil_wstrb`` bit is 0
 keep their value. With ``axil_rready`` high, a read completes within 16
 ``reg_clk`` cycles of its address being taken.
 
@@ -657,9 +657,11 @@ Here b is the board, 0 to 15. All other addresses read 0 with OKAY, and a write
 to a read-only or unmapped address is ignored with OKAY. Unused register bits
 read 0.
 
-Reads at 0x010 and above are served from the ``clk`` domain over the ``csr_``
-bridge, and a read there that finds the core domain in reset ends with SLVERR
-and data 0. An OKAY read of STATUS therefore always shows bit 17 as 0.
+STATUS is served in the register domain from a copy of B, D and running that is
+taken from the core domain every ``reg_clk`` cycle. While the core domain is in
+reset the copy reads 0 and bit 17 reads 1, and the read ends with OKAY. Reads at
+0x014 and above are served from the ``clk`` domain over the ``csr_`` bridge, and
+a read there that finds the core domain in reset ends with SLVERR and data 0.
 
 Writing 1 to CTRL bit 1 clears FRAMES_CLOSED, FRAMES_TIMEOUT, DUP_DROPPED and
 all MISSED, STORED, LATE and HELD counters. A count in the same cycle as the
@@ -698,8 +700,8 @@ Either can be asserted alone, and the order of release is free.
        starts again with a header after the reset.
      - Unaffected
    * - AXI4-Lite
-     - Keeps working. CTRL, TIMEOUT and DUP_CFG keep their values. Reads at
-       0x010 and above end with SLVERR and data 0.
+     - Keeps working. CTRL, TIMEOUT and DUP_CFG keep their values. STATUS
+       reads bit 17 set. Reads at 0x014 and above end with SLVERR and data 0.
      - No channel ready, ``axil_bvalid`` and ``axil_rvalid`` low. A transaction
        in progress is abandoned.
    * - Datapath settings
@@ -713,7 +715,8 @@ Either can be asserted alone, and the order of release is free.
 
 Because ``l0c_reset_sync`` samples the raw reset, the core domain enters reset
 at the third ``clk`` edge that samples ``rst_n`` low and leaves it at the third
-edge that samples it high. The partitions follow two edges later. For the SLVERR
+edge that samples it high. The partitions follow two edges later, one register
+stage in the top and one at each partition's north edge. For the SLVERR
 rule the core domain counts as in reset until the partitions have left reset,
 and a read that is in flight when the core domain enters reset also ends with
 SLVERR. A read does not wait for an answer that a reset has cancelled. The

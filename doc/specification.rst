@@ -190,10 +190,10 @@ after the stall before the boards could send it.
 TIMEOUT is chosen between two bounds. To tolerate a board k frames late, TIMEOUT
 must be at least k * 256 ticks. While a board is dead, each frame closes at its
 deadline, so the other boards run TIMEOUT / 256 frames ahead of B and are held
-once that reaches F. TIMEOUT of (F - 1) * 256 or less avoids that. For F = 8
-both bounds meet at 1,792 ticks (44.8 us). The reset value of 2,048 ticks
-(51.2 us) adds one frame of margin for late boards, and with a dead board the
-others then wait up to one frame period before each frame.
+once that reaches F. TIMEOUT of (F - 1) * 256 or less avoids that. At F = 12
+the two bounds leave 256 to 2,816 ticks. The reset value of 2,048 ticks
+(51.2 us) tolerates a board eight frames late, and with a dead board the others
+run eight frames ahead of B, three frames short of being held.
 
 
 Burst start and end
@@ -336,13 +336,13 @@ Sizing
 ======
 
 ``OPEN_FRAMES`` (F) is a parameter of ``l0c_top``, ``l0c_quad`` and the units
-that need it, with a default of 8 and a range of 4 to 12. The partition is
+that need it, with a default of 12 and a range of 4 to 12. The partition is
 placed four times with no parameter override. F sets the frame slots and their
 lookup in each page manager, the 16 x F end-marker table and the window
 compares. The skew tolerated is F - 1 frames, limited above F = 9 by the page
-pool. The first synthesis fixes F at the value whose cell counts come closest to
-the estimates of 16,000 cells for the partition and 12,000 for the top (76,000
-as placed). These counts are estimates until that synthesis.
+pool. F is set to 12 because the first synthesis, swept over the range, came
+closest there to the estimates of 16,000 cells for the partition and 12,000 for
+the top (76,000 as placed). The counts stand in the run record synth-01.
 
 
 Clocks, resets and modes
