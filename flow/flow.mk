@@ -4,6 +4,7 @@ FLOW_BUILD := $(PROJECT_DIR)/build/flow
 FLOW_THREADS ?= 8
 PYTHON3 ?= python3
 PICTURE_EXE ?= openroad
+PICTURE_QUANTIZE ?= magick
 
 ifeq ($(OPENROAD_EXE),)
 $(error OPENROAD_EXE names no router; include the tools' make include first)
@@ -29,7 +30,15 @@ FLOW_STEPS := \
   3_3_place_gp:3_2_place_iop:place:do-3_3_place_gp \
   3_4_place_resized:3_3_place_gp:place:do-3_4_place_resized \
   3_5_place_dp:3_4_place_resized:place:do-3_5_place_dp \
-  3_place:3_5_place_dp:place:do-3_place,do-3_place.sdc
+  3_place:3_5_place_dp:place:do-3_place,do-3_place.sdc \
+  4_1_cts:3_place:cts:do-4_1_cts \
+  4_cts:4_1_cts:cts:do-4_cts \
+  5_1_grt:4_cts:grt:do-5_1_grt \
+  5_2_route:5_1_grt:route:do-5_2_route \
+  5_3_fillcell:5_2_route:route:do-5_3_fillcell \
+  5_route:5_3_fillcell:route:do-5_route,do-5_route.sdc \
+  6_1_fill:5_route:final:do-6_1_fill,do-6_1_fill.sdc \
+  6_final:6_1_fill:final:do-6_final.sdc,do-6_report
 
 field = $(word $(2),$(subst :, ,$(1)))
 comma := ,
@@ -62,24 +71,43 @@ $$($(1)_RESULTS)/3_place.def: $$($(1)_RESULTS)/3_place.odb $(FLOW_DIR)/scripts/r
 $(FLOW_BUILD)/$(1)/$(1)_place.png: $$($(1)_RESULTS)/3_place.def $(FLOW_DIR)/scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen $$(call orfs,$(1)) OPENROAD_EXE=$$(shell command -v $(PICTURE_EXE)) \
 	  DEF_FILE=$$< IMAGE_FILE=$$@ RUN_SCRIPT=$(FLOW_DIR)/scripts/picture.tcl RUN_LOG_NAME_STEM=picture run
+
+# reports of the routed design, then its GDS with every macro merged
+$$($(1)_REPORTS)/6_summary.txt: $$($(1)_RESULTS)/6_final.odb $(FLOW_DIR)/scripts/report_final.tcl
+	$$(call orfs,$(1)) RUN_SCRIPT=$(FLOW_DIR)/scripts/report_final.tcl RUN_LOG_NAME_STEM=6_summary run
+	$(PYTHON3) $(FLOW_DIR)/check_log.py $$($(1)_LOGS)/4_1_cts.log $$($(1)_LOGS)/6_summary.log
+	cat $$@
+
+$$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/6_final.odb
+	$$(call orfs,$(1)) do-gds
+
+$(FLOW_BUILD)/$(1)/$(1)_final.png: $$($(1)_RESULTS)/6_final.odb $(FLOW_DIR)/scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen $$(call orfs,$(1)) OPENROAD_EXE=$$(shell command -v $(PICTURE_EXE)) \
+	  DEF_FILE=$$($(1)_RESULTS)/6_final.def IMAGE_FILE=$$@ RUN_SCRIPT=$(FLOW_DIR)/scripts/picture.tcl \
+	  RUN_LOG_NAME_STEM=picture_final run
+	$(PICTURE_QUANTIZE) $$@ -colors 24 PNG8:$$@
 endef
 
 $(eval $(call level_rules,l0c_quad))
 $(eval $(call level_rules,l0c_top))
+$(l0c_top_RESULTS)/6_final.gds: $(l0c_quad_RESULTS)/6_final.gds
 
-# partition views for the top, one session a corner, from constraints without driving cells
+# partition views for the top from the routed partition, one session a corner, from constraints
+# without driving cells
 QUAD_VIEWS := $(FLOW_BUILD)/l0c_quad/views
-$(QUAD_VIEWS)/l0c_quad.sdc: $(l0c_quad_RESULTS)/3_place.odb
+QUAD_VIEW_SOURCE ?= 6_final
+$(QUAD_VIEWS)/l0c_quad.sdc: $(l0c_quad_RESULTS)/$(QUAD_VIEW_SOURCE).odb
 	@mkdir -p $(@D)
-	grep -v '^set_driving_cell' $(l0c_quad_RESULTS)/3_place.sdc > $@
+	grep -v '^set_driving_cell' $(l0c_quad_RESULTS)/$(QUAD_VIEW_SOURCE).sdc > $@
 
 $(QUAD_VIEWS)/l0c_quad_%.lib: $(QUAD_VIEWS)/l0c_quad.sdc $(FLOW_DIR)/scripts/views.tcl
-	$(call orfs,l0c_quad) CORNERS=$* VIEW_SDC=$< VIEW_DIR=$(QUAD_VIEWS) \
+	$(call orfs,l0c_quad) CORNERS=$* VIEW_SDC=$< VIEW_DIR=$(QUAD_VIEWS) VIEW_SOURCE=$(QUAD_VIEW_SOURCE) \
 	  RUN_SCRIPT=$(FLOW_DIR)/scripts/views.tcl RUN_LOG_NAME_STEM=views_$* run
 
 $(QUAD_VIEWS)/l0c_quad.lef: $(QUAD_VIEWS)/l0c_quad_slow.lib
 
-QUAD_VIEW_FILES := $(QUAD_VIEWS)/l0c_quad.lef $(QUAD_VIEWS)/l0c_quad_slow.lib $(QUAD_VIEWS)/l0c_quad_fast.lib
+QUAD_VIEW_FILES := $(QUAD_VIEWS)/l0c_quad.lef $(QUAD_VIEWS)/l0c_quad_slow.lib $(QUAD_VIEWS)/l0c_quad_typ.lib \
+  $(QUAD_VIEWS)/l0c_quad_fast.lib
 QUAD_SLOW_LIB := $(QUAD_VIEWS)/l0c_quad_slow.lib
 $(l0c_top_STAMPS)/synth.digest $(l0c_top_STAMPS)/floorplan.digest $(l0c_top_STAMPS)/place.digest: $(QUAD_VIEW_FILES)
 
@@ -98,14 +126,17 @@ check-floorplan-top: $(l0c_top_RESULTS)/3_place.def $(l0c_quad_RESULTS)/3_place.
 	$(CHECK_FLOORPLAN) top $(FLOW_DIR)/l0c_top/config.mk $(l0c_top_RESULTS)/3_place.def \
 	  $(l0c_quad_RESULTS)/3_place.def $(KIT_LEFS) $(QUAD_VIEWS)/l0c_quad.lef
 
+# the top's feed points for the drop analysis, for the sign-off configuration
+feed-points-top: $(l0c_top_RESULTS)/6_final.def
+	$(PYTHON3) $(FLOW_DIR)/scripts/feed_points.py $< VDD VSS
+
 # the check must reject a partition that breaks the plan
 check-floorplan-fails:
 	! $(CHECK_FLOORPLAN) quad $(FLOW_DIR)/l0c_quad/config.mk \
 	  $(PROJECT_DIR)/tests/cases/l0c_quad_bad_floorplan.def $(KIT_LEFS)
 
-# vertical routes past the partition's SRAM strips, at a global route of the placed design
-$(l0c_quad_REPORTS)/3_corridors.rpt: $(l0c_quad_RESULTS)/3_place.odb $(FLOW_DIR)/scripts/corridors.tcl
-	$(call orfs,l0c_quad) RUN_SCRIPT=$(FLOW_DIR)/scripts/corridors.tcl RUN_LOG_NAME_STEM=3_corridors run
+# vertical routes past the partition's SRAM strips, written by the global route step
+$(l0c_quad_REPORTS)/5_corridors.rpt: $(l0c_quad_RESULTS)/5_1_grt.odb
 	cat $@
 
 # the flow must stop on a constraint that matches nothing and on inputs without a budget;
@@ -118,12 +149,15 @@ flow-checks-fail:
 	! $(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk FLOW_BUILD=$(FLOW_CASES) \
 	  l0c_quad_SDC=$(FLOW_CASES)/no_tdc_data_delay.sdc $(FLOW_CASES)/l0c_quad/results/ihp-sg13g2/l0c_quad/base/3_place.def
 
-.PHONY: FORCE place-quad place-top views-quad pictures corridors-quad flow-checks-fail \
-  check-floorplan check-floorplan-quad check-floorplan-top check-floorplan-fails
+.PHONY: FORCE place-quad place-top views-quad gds-quad gds-top pictures corridors-quad feed-points-top \
+  flow-checks-fail check-floorplan check-floorplan-quad check-floorplan-top check-floorplan-fails
 FORCE:
 
-corridors-quad: $(l0c_quad_REPORTS)/3_corridors.rpt
+corridors-quad: $(l0c_quad_REPORTS)/5_corridors.rpt
 place-quad: $(l0c_quad_RESULTS)/3_place.def
 views-quad: $(QUAD_VIEW_FILES)
+gds-quad: $(l0c_quad_RESULTS)/6_final.gds $(l0c_quad_REPORTS)/6_summary.txt $(QUAD_VIEW_FILES)
 place-top: $(l0c_top_RESULTS)/3_place.def
-pictures: $(FLOW_BUILD)/l0c_quad/l0c_quad_place.png $(FLOW_BUILD)/l0c_top/l0c_top_place.png
+gds-top: $(l0c_top_RESULTS)/6_final.gds $(l0c_top_REPORTS)/6_summary.txt
+pictures: $(FLOW_BUILD)/l0c_quad/l0c_quad_place.png $(FLOW_BUILD)/l0c_top/l0c_top_place.png \
+  $(FLOW_BUILD)/l0c_quad/l0c_quad_final.png $(FLOW_BUILD)/l0c_top/l0c_top_final.png

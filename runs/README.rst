@@ -13,4 +13,8 @@ Run                    Level      Stage reached   WNS (ns)  TNS (ns)  Hold (ns) 
 ``place-01``           l0c_quad   placement       -0.115    -1.671    -0.560     n/a       n/a    270,288
 ``place-02``           l0c_top    placement       -0.094    -0.147    -0.454     n/a       n/a    242,596
 ``grt-01``             l0c_quad   global route    n/a       n/a       n/a        0         n/a    270,288
+``route-01``           l0c_quad   GDS, F = 8      +0.965    0         +0.187     0         0      279,276
+``route-01``           l0c_quad   GDS, F = 12     +0.478    0         +0.250     0         0      312,518
+``route-02``           l0c_top    GDS, F = 12     +0.046    0         +0.282     0         0      292,772
+``signoff-01``         l0c_quad   sign-off        +1.047    0         +0.272     n/a       0      312,520
 =====================  =========  ==============  ========  ========  =========  ========  =====  ============

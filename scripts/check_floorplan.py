@@ -223,8 +223,88 @@ def scan_chains(design, faults, partition=None):
         faults.check(ended and flops > 0, text)
     faults.check(len(chains) == 8, "eight scan chains (%d)" % len(chains))
     faults.check(seen == scan_flops, "every scan flop is on a chain (%d of %d)" % (len(seen), len(scan_flops)))
-    plain = [name for name, (master, *_) in design.components.items() if re.match(r"sg13g2_df", master)]
-    faults.check(not plain, "no flop without scan (%d)" % len(plain))
+    kept = reset_flops(design, partition) | synchronizers(design)
+    plain = {name for name, (master, *_) in design.components.items() if re.match(r"sg13g2_df", master)}
+    faults.check(plain <= kept, "no flop without scan outside the reset path (%d)" % len(plain - kept))
+    faults.check(not kept & seen, "reset path and synchronizers off the chains (%d flops, %d on a chain)" %
+                 (len(kept), len(kept & seen)))
+
+
+FLOP = re.compile(r"sg13g2_s?df")
+REPEATER = re.compile(r"sg13g2_(buf|inv)_")
+OUTPUT_PINS = ("Q", "X", "Y")
+
+
+def pins_past_repeaters(design, net):
+    """The input pins on a net and on the nets behind its buffers and inverters, as (component, pin, master)."""
+    found, nets, seen = [], [net], set()
+    while nets:
+        current = nets.pop()
+        if current is None or current in seen:
+            continue
+        seen.add(current)
+        for component, pin in design.nets.get(current, []):
+            master = design.components.get(component, ("",))[0]
+            if pin in OUTPUT_PINS:
+                continue
+            if pin == "A" and REPEATER.match(master):
+                nets.append(design.net_of.get((component, "X")) or design.net_of.get((component, "Y")))
+            else:
+                found.append((component, pin, master))
+    return found
+
+
+def source_past_repeaters(design, net):
+    """The component that drives a net through buffers and inverters, or PIN for a port."""
+    for _ in range(8):
+        driver = None
+        for component, pin in design.nets.get(net, []):
+            if component == "PIN":
+                return component
+            if pin in OUTPUT_PINS:
+                driver = component
+        if driver is None or not REPEATER.match(design.components[driver][0]):
+            return driver
+        net = design.net_of.get((driver, "A"))
+    return None
+
+
+def reset_flops(design, partition=None):
+    """Flops whose output reaches a clear or a partition's rst_n through repeaters, and the flops behind them on D."""
+    def clears(name):
+        return any((pin == "RESET_B" and FLOP.match(master)) or (pin == "rst_n" and master == partition)
+                   for _, pin, master in pins_past_repeaters(design, design.net_of.get((name, "Q"))))
+
+    queue = [name for name, (master, *_) in design.components.items() if FLOP.match(master) and clears(name)]
+    found = set()
+    while queue:
+        name = queue.pop()
+        if name in found:
+            continue
+        found.add(name)
+        source = source_past_repeaters(design, design.net_of.get((name, "D")))
+        if source not in (None, "PIN") and FLOP.match(design.components[source][0]):
+            queue.append(source)
+    return found
+
+
+def synchronizers(design):
+    """Flops that sample a port through repeaters and whose only load is another flop's D, with the flops behind."""
+    found = set()
+    for name, (master, *_) in design.components.items():
+        if not FLOP.match(master) or source_past_repeaters(design, design.net_of.get((name, "D"))) != "PIN":
+            continue
+        chain = [name]
+        while True:
+            following = [(component, pin, load) for component, pin, load
+                         in pins_past_repeaters(design, design.net_of.get((chain[-1], "Q")))
+                         if pin != "SCD" and not (component == "PIN" and pin.startswith("scan_out"))]
+            if len(following) != 1 or following[0][1] != "D" or not FLOP.match(following[0][2]):
+                break
+            chain.append(following[0][0])
+        if len(chain) > 1:
+            found.update(chain)
+    return found
 
 
 def check_macros(design, sizes, faults):
@@ -262,9 +342,10 @@ def check_quad(settings, design, sizes, faults):
 
     sides = check_pins(design, faults, r"tdc_", [r"drain_", r"mark_", r"close_", r"csr_", r"clk$", r"rst_n$",
                                                   r"scan_", r"test_mode$"])
-    centre = (design.die[0] + design.die[2]) / 2
-    drains = [design.pins[name][1][0] for name in sides if name.startswith("drain_")]
-    faults.check(drains and max(drains) < centre, "drain_ pins west of the north-edge centre")
+    reach = float(settings["L0C_DRAIN_REACH"])
+    drains = [design.pins[name][1][0] - design.die[0] for name in sides if name.startswith("drain_")]
+    faults.check(drains and max(drains) <= reach, "drain_ pins within %.0f um of the west edge (%.1f)" %
+                 (reach, max(drains) if drains else float("nan")))
     tdc_board_order(design, faults, 4, 34)
 
     supply_layers = {layer for name, (shapes, _, use) in design.pins.items() if use in ("POWER", "GROUND")

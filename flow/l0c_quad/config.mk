@@ -37,6 +37,7 @@ export MAX_ROUTING_LAYER = Metal5
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/l0c_quad/pins.tcl
 export L0C_PIN_PITCH = 1.92
+export L0C_DRAIN_REACH = 290
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/l0c_quad/macros.tcl
 export MACRO_PLACE_HALO = 1 3.78
 export PDN_TCL = $(FLOW_DIR)/l0c_quad/pdn.tcl
@@ -48,10 +49,18 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export L0C_LOCKUP_LATCH = sg13g2_dllrq_1
 export L0C_TIE_HIGH = sg13g2_tiehi L_HI
 
-# clock tree, for the next stages
+# clock tree
+# The kit's fanout limit of 8 binds the tree as well. Timing is repaired after the SDC is read
+# again on the built tree, so that the port budgets count from its mean arrival.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_repair.tcl
+export L0C_SDC_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.1
 
-# finishing
+# routing
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/corridors.tcl
+
+# finishing, with no decap cells
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -50,18 +50,21 @@ set channel_b [snap_up [expr {$share_b * $row_area / $width}] $row_height]
 set band_n [snap_up [expr {$share_n * $row_area / $width}] $row_height]
 
 # south to north: strip, S0, channel A, S1, S2, channel B, S3, band N
-set sram_y0 $south
+set sram_y0 [expr {$row_height + $south}]
 set channel_a_y [expr {$sram_y0 + $slot}]
 set sram_y1 [expr {$channel_a_y + $channel_a}]
 set sram_y2 [expr {$sram_y1 + $slot}]
 set channel_b_y [expr {$sram_y2 + $slot}]
 set sram_y3 [expr {$channel_b_y + $channel_b}]
 set band_n_y [expr {$sram_y3 + $slot}]
-set height [expr {$band_n_y + $band_n}]
+set height [expr {$band_n_y + $band_n + $row_height}]
 
-# the rails stop one site short of the die edges, so that the supply pins are the TopMetal1 straps alone
+# The core stops a site short of the west and east edges, so that the supply pins are the TopMetal1
+# straps alone, and a row short of the south and north edges, so that no rail or strap crosses the
+# die's edge and the abstract's blockages leave the pins open.
 set ::env(DIE_AREA) "0 0 $width $height"
-set ::env(CORE_AREA) "$site_width 0 [expr {$width - $site_width}] $height"
+set core_top [expr {$height - $row_height}]
+set ::env(CORE_AREA) "$site_width $row_height [expr {$width - $site_width}] $core_top"
 
 # the macro, pin and blockage steps read the plan from the database
 foreach {name value} [list sram_y0 $sram_y0 sram_y1 $sram_y1 sram_y2 $sram_y2 sram_y3 $sram_y3 \

@@ -57,12 +57,16 @@ place_row $west [expr {4 * $track}] 0 $pitch
 set x [expr {floor(($die_width - 4 * $track - ([llength $east] - 1) * $pitch) / $track) * $track}]
 place_row $east $x 0 $pitch
 
-# north: drain_ ends just west of the centre so the stream leaves west of the keep-out
-set centre [expr {round($die_width / 2 / $track) * $track}]
+# north: drain_ at the west end, so that the stream of u_quad3 leaves west of the top's keep-out
 set north {}
-foreach group {test csr close mark drain} {
+foreach group {drain mark close csr test} {
   lappend north {*}[ordered $groups $group]
 }
-set x [expr {$centre - [llength $north] * $pitch}]
+set x [expr {4 * $track}]
 place_row $north $x $die_height $pitch
+set drain_end [expr {$x + ([llength [ordered $groups drain]] - 1) * $pitch}]
+if {$drain_end > $::env(L0C_DRAIN_REACH)} {
+  utl::error FLW 906 "drain_ pins end [format %.2f $drain_end] um from the west edge"
+}
+set centre [expr {round($die_width / 2 / $track) * $track}]
 place_row [ordered $groups clock] [expr {$centre + $pitch}] $die_height $pitch

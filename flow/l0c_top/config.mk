@@ -2,13 +2,14 @@ FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
 SRAM_1P = RM_IHPSG13_1P_256x64_c2_bm_bist
 QUAD_VIEWS = $(abspath $(WORK_HOME)/../l0c_quad/views)
+QUAD_GDS = $(abspath $(WORK_HOME)/../l0c_quad/results/ihp-sg13g2/l0c_quad/base/6_final.gds)
 
 export DESIGN_NAME = l0c_top
 export PLATFORM = ihp-sg13g2
 
-# kit views and the placed partition's views, both corners
+# kit views and the routed partition's views and layout, both corners
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM_1P).lef $(QUAD_VIEWS)/l0c_quad.lef
-export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM_1P).gds
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM_1P).gds $(QUAD_GDS)
 export ADDITIONAL_SLOW_LIBS = $(PLATFORM_DIR)/lib/$(SRAM_1P)_slow_1p08V_125C.lib $(QUAD_VIEWS)/l0c_quad_slow.lib
 export ADDITIONAL_FAST_LIBS = $(PLATFORM_DIR)/lib/$(SRAM_1P)_fast_1p32V_m55C.lib $(QUAD_VIEWS)/l0c_quad_fast.lib
 export ADDITIONAL_TYP_LIBS = $(PLATFORM_DIR)/lib/$(SRAM_1P)_typ_1p20V_25C.lib
@@ -29,7 +30,8 @@ export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/l0c_top/outline.tcl
 export L0C_UTILIZATION = 0.52
 export L0C_ASPECT = 1.5
 export L0C_CELL_GROWTH = 0.20
-export L0C_PARTITION_GROWTH = 0.10
+# the partition's area is that of its routed layout, tree and repairs included
+export L0C_PARTITION_GROWTH = 0.0
 export L0C_PARTITION_AREAS = $(shell cat $(QUAD_VIEWS)/l0c_quad.area 2>/dev/null)
 export L0C_CHANNEL_WIDTH = 10
 export L0C_EDGE_MARGIN = 10
@@ -54,11 +56,23 @@ export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export L0C_LOCKUP_LATCH = sg13g2_dllrq_1
 export L0C_TIE_HIGH = sg13g2_tiehi L_HI
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/l0c_top/port_buffers.tcl
 
-# clock tree, for the next stages
+# clock tree
+# As in the partition, the SDC is read again on the built tree before timing is repaired.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/l0c_top/clocks.tcl
+export L0C_CTS_REPAIR_TCL = $(FLOW_DIR)/scripts/cts_repair.tcl
+export L0C_CLOCK_DELAY_CELL = sg13g2_dlygate4sd3_1
+export L0C_CLOCK_DELAY_LIMIT = 16
+export L0C_SDC_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.1
 
-# finishing
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/block_antennas.tcl
+export L0C_DIODE = sg13g2_antennanp
+
+# finishing, with no decap cells
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -94,3 +94,195 @@ proc site_size {} {
 proc plan {name} {
   return [[odb::dbDoubleProperty_find [ord::get_db_block] l0c_$name] getValue]
 }
+
+# the cells that pass one signal on unchanged or inverted
+proc is_repeater {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$inst findITerm CLK] ne "NULL"} {
+    return 0
+  }
+  set inputs 0
+  set outputs 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr inputs
+    } elseif {[$iterm isOutputSignal]} {
+      incr outputs
+    }
+  }
+  return [expr {$inputs == 1 && $outputs == 1}]
+}
+
+proc is_flop {inst} {
+  return [expr {[$inst findITerm CLK] ne "NULL" && [$inst findITerm Q] ne "NULL"}]
+}
+
+# whether a net reaches an asynchronous clear, or a partition's rst_n, through repeaters alone
+proc drives_reset {net} {
+  set nets [list $net]
+  set seen [dict create]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL" || [dict exists $seen $net]} continue
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "RESET_B" && [is_flop $inst]} {
+        return 1
+      }
+      if {$pin eq "rst_n" && [[$inst getMaster] isBlock]} {
+        return 1
+      }
+      if {[is_repeater $inst]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return 0
+}
+
+# flops of the reset path: those that clear others or feed a partition's reset, and every flop
+# behind them on D, such as the stages of a synchronizer
+proc reset_flops {} {
+  set queue {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[is_flop $inst] && [drives_reset [[$inst findITerm Q] getNet]]} {
+      lappend queue $inst
+    }
+  }
+  set found [dict create]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue inst]
+    if {[dict exists $found $inst]} continue
+    dict set found $inst 1
+    set net [[$inst findITerm D] getNet]
+    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+      set driver [driver_of $net]
+      if {$driver eq ""} break
+      set source [$driver getInst]
+      if {[is_flop $source]} {
+        lappend queue $source
+        break
+      }
+      if {![is_repeater $source]} break
+      set net "NULL"
+      foreach iterm [$source getITerms] {
+        if {[$iterm isInputSignal]} {
+          set net [$iterm getNet]
+        }
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
+# the loads of a net past repeaters
+proc loads_past_repeaters {net} {
+  set loads {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[is_repeater [$iterm getInst]]} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend nets [$output getNet]
+          }
+        }
+      } else {
+        lappend loads $iterm
+      }
+    }
+  }
+  return $loads
+}
+
+# synchronizers: a flop that samples an input without an input delay, and each flop that alone
+# takes its output
+proc synchronizer_flops {} {
+  with_output_to_variable text {check_setup -verbose -no_input_delay}
+  set block [ord::get_db_block]
+  set found {}
+  foreach {line name} [regexp -all -inline {(?n)^\s+(\S+)\s*$} $text] {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} continue
+    foreach iterm [loads_past_repeaters [$bterm getNet]] {
+      set inst [$iterm getInst]
+      while {[is_flop $inst] && [[$iterm getMTerm] getName] eq "D" && [lsearch $found $inst] < 0} {
+        lappend found $inst
+        set next [loads_past_repeaters [[$inst findITerm Q] getNet]]
+        if {[llength $next] != 1} break
+        set iterm [lindex $next 0]
+        set inst [$iterm getInst]
+      }
+    }
+  }
+  return $found
+}
+
+# standard cells and their area without fill, and the macros' area
+proc placed_areas {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set cells 0
+  set cell_area 0.0
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } elseif {![$master isFiller] && [$master getType] ne "CORE_WELLTAP"} {
+      set cell_area [expr {$cell_area + $area}]
+      incr cells
+    }
+  }
+  return [list $cells $cell_area $macro_area]
+}
+
+# worst slack at each corner, path reports named after the stage, and the stage's summary
+proc write_stage_reports {stage extra} {
+  set reports $::env(REPORTS_DIR)
+  set corner_lines {}
+  foreach corner $::env(CORNERS) {
+    foreach {delay kind} {max setup min hold} {
+      with_output_to_variable ends {
+        report_checks -path_delay $delay -scenes $corner -format end -group_path_count 1 -digits 3
+      }
+      set worst ""
+      foreach {match slack} [regexp -all -inline {(-?[0-9.]+) \((?:MET|VIOLATED)\)} $ends] {
+        if {$worst eq "" || $slack < $worst} {
+          set worst $slack
+        }
+      }
+      lappend corner_lines "${kind}_${corner}_ns $worst"
+      report_checks -path_delay $delay -scenes $corner -group_path_count 10 -endpoint_path_count 1 \
+        -fields {slew capacitance fanout} -digits 3 > $reports/${stage}_${kind}_$corner.rpt
+    }
+  }
+
+  lassign [placed_areas] cells cell_area macro_area
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set summary [open $reports/${stage}_summary.txt w]
+  puts $summary [format "setup_wns_ns %.3f" [sta::worst_slack -max]]
+  puts $summary [format "setup_tns_ns %.3f" [sta::total_negative_slack -max]]
+  puts $summary [format "hold_wns_ns %.3f" [sta::worst_slack -min]]
+  puts $summary [format "hold_tns_ns %.3f" [sta::total_negative_slack -min]]
+  puts $summary [join [concat $corner_lines $extra] "\n"]
+  puts $summary "cells $cells"
+  puts $summary [format "cell_area_um2 %.1f" $cell_area]
+  puts $summary [format "macro_area_um2 %.1f" $macro_area]
+  puts $summary [format "die_um %.2f %.2f" [expr {double([$die dx]) / $dbu}] \
+                   [expr {double([$die dy]) / $dbu}]]
+  close $summary
+}

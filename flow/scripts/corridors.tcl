@@ -1,26 +1,21 @@
-# vertical routes past the SRAM strips at global route
-
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
-source $::env(FASTROUTE_TCL)
-set reports $::env(REPORTS_DIR)
-global_route -congestion_report_file $reports/3_corridors_congestion.rpt -allow_congestion -verbose
+# vertical routes past the SRAM strips, from the global route's guides
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set tech [[ord::get_db] getTech]
 set die_width [[$block getDieArea] xMax]
 
+set lowest [[$tech findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
+set highest [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
 set vertical {}
 foreach layer [$tech getLayers] {
   if {[$layer getType] eq "ROUTING" && [$layer getDirection] eq "VERTICAL" &&
-      [$layer getRoutingLevel] >= [[$tech findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel] &&
-      [$layer getRoutingLevel] <= [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]} {
+      [$layer getRoutingLevel] >= $lowest && [$layer getRoutingLevel] <= $highest} {
     lappend vertical $layer
   }
 }
 
-set handle [open $reports/3_corridors.rpt w]
+set handle [open $::env(REPORTS_DIR)/5_corridors.rpt w]
 puts $handle [format "%-28s %-5s %8s %8s %8s" strip side width_um routes tracks]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue

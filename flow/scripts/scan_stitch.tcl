@@ -40,31 +40,6 @@ proc clock_port {net} {
   return ""
 }
 
-# a flop that samples a port through buffers alone, such as a synchronizer's first stage
-proc samples_port {inst} {
-  set net [[$inst findITerm D] getNet]
-  for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
-    if {[llength [$net getBTerms]] > 0} {
-      return 1
-    }
-    set driver [driver_of $net]
-    if {$driver eq ""} {
-      return 0
-    }
-    set inputs {}
-    foreach iterm [[$driver getInst] getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend inputs $iterm
-      }
-    }
-    if {[llength $inputs] != 1} {
-      return 0
-    }
-    set net [[lindex $inputs 0] getNet]
-  }
-  return 0
-}
-
 # scan flops not yet on a chain, in bands that run east and west in turn
 lassign [site_size] site_width row_height
 set band [expr {10 * $row_height}]
@@ -205,13 +180,6 @@ foreach index $chains {
   set first [expr {$index * $length}]
   set chain [lrange $flops $first [expr {min($first + $length, $count) - 1}]]
 
-  # no chain ends on a flop that samples a port
-  set last [expr {[llength $chain] - 1}]
-  if {$last > 0 && [samples_port [lindex $chain $last 3]]} {
-    set before [expr {$last - 1}]
-    set chain [lreplace $chain $before $last [lindex $chain $last] [lindex $chain $before]]
-  }
-
   set head [[$block findBTerm "scan_in\[$index\]"] getNet]
   if {$head eq "NULL"} {
     set head [odb::dbNet_create $block "scan_in_$index"]
@@ -224,7 +192,22 @@ foreach index $chains {
     }
   }
 
-  set net $head
+  # The port gets a buffer of its own, since the chain joins the port net after port buffering.
+  # It is kept from timing repair, which would otherwise take it out.
+  set port [$block findBTerm "scan_in\[$index\]"]
+  set port_buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$index"]
+  $port_buffer setLocation [[$port getBBox] xMin] [[$port getBBox] yMin]
+  $port_buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block "scan_in_buffered_$index"]
+  foreach iterm [$port_buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $head
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $net
+    }
+  }
+  $port_buffer setDoNotTouch 1
+
   set domain ""
   set clock_net "NULL"
   set lockups 0
