@@ -6,15 +6,32 @@ BENCH_FILES := $(wildcard $(call json_list,design.json,["bench"]["files"]))
 
 include tools/tools.mk
 include flow/flow.mk
+include scripts/checks.mk
 
 # the flow starts from the synthesized netlists
 $(l0c_quad_RESULTS)/1_synth.odb: build/synth/l0c_quad/l0c_quad.v
 $(l0c_top_RESULTS)/1_synth.odb: build/synth/l0c_top/l0c_top.v
 
 .DEFAULT_GOAL := all
-.PHONY: all sim sim-4state synth equiv early ci signoff
+.PHONY: all handoff sim sim-4state synth equiv early ci signoff
 
-all: place-quad place-top
+all: handoff
+
+# hand-off views of both levels: GDS, abstract, Liberty for each corner, netlist, parasitics
+# and constraints
+HANDOFF := build/handoff
+
+handoff: gds-quad gds-top views-quad views-top
+	for level in l0c_quad l0c_top; do \
+	  results=$(FLOW_BUILD)/$$level/results/ihp-sg13g2/$$level/base; \
+	  mkdir -p $(HANDOFF)/$$level; \
+	  cp $$results/6_final.gds $(HANDOFF)/$$level/$$level.gds; \
+	  cp $$results/6_final.v $(HANDOFF)/$$level/$$level.v; \
+	  cp $$results/6_final.spef $(HANDOFF)/$$level/$$level.spef; \
+	  cp $(FLOW_BUILD)/$$level/views/$$level.lef $(FLOW_BUILD)/$$level/views/$${level}_*.lib $(HANDOFF)/$$level/; \
+	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/$$level/; \
+	done
+	ls -l $(HANDOFF)/*
 
 # testbench in Verilator, every run
 SIM_DIR ?= build/sim
@@ -81,3 +98,4 @@ ci:
 signoff: gds-quad gds-top
 	signoff run signoff/l0c_quad.toml
 	signoff run signoff/l0c_top.toml
+	$(MAKE) own-checks

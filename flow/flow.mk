@@ -111,6 +111,21 @@ QUAD_VIEW_FILES := $(QUAD_VIEWS)/l0c_quad.lef $(QUAD_VIEWS)/l0c_quad_slow.lib $(
 QUAD_SLOW_LIB := $(QUAD_VIEWS)/l0c_quad_slow.lib
 $(l0c_top_STAMPS)/synth.digest $(l0c_top_STAMPS)/floorplan.digest $(l0c_top_STAMPS)/place.digest: $(QUAD_VIEW_FILES)
 
+# the top's views for chip integration, written the same way
+TOP_VIEWS := $(FLOW_BUILD)/l0c_top/views
+$(TOP_VIEWS)/l0c_top.sdc: $(l0c_top_RESULTS)/6_final.odb
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $(l0c_top_RESULTS)/6_final.sdc > $@
+
+$(TOP_VIEWS)/l0c_top_%.lib: $(TOP_VIEWS)/l0c_top.sdc $(FLOW_DIR)/scripts/views.tcl
+	$(call orfs,l0c_top) CORNERS=$* VIEW_SDC=$< VIEW_DIR=$(TOP_VIEWS) VIEW_SOURCE=6_final \
+	  RUN_SCRIPT=$(FLOW_DIR)/scripts/views.tcl RUN_LOG_NAME_STEM=views_$* run
+
+$(TOP_VIEWS)/l0c_top.lef: $(TOP_VIEWS)/l0c_top_slow.lib
+
+TOP_VIEW_FILES := $(TOP_VIEWS)/l0c_top.lef $(TOP_VIEWS)/l0c_top_slow.lib $(TOP_VIEWS)/l0c_top_typ.lib \
+  $(TOP_VIEWS)/l0c_top_fast.lib
+
 # floorplan and scan targets of the placed levels
 KIT_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
@@ -156,6 +171,7 @@ FORCE:
 corridors-quad: $(l0c_quad_REPORTS)/5_corridors.rpt
 place-quad: $(l0c_quad_RESULTS)/3_place.def
 views-quad: $(QUAD_VIEW_FILES)
+views-top: $(TOP_VIEW_FILES)
 gds-quad: $(l0c_quad_RESULTS)/6_final.gds $(l0c_quad_REPORTS)/6_summary.txt $(QUAD_VIEW_FILES)
 place-top: $(l0c_top_RESULTS)/3_place.def
 gds-top: $(l0c_top_RESULTS)/6_final.gds $(l0c_top_REPORTS)/6_summary.txt

@@ -1,0 +1,213 @@
+# own checks of the routed levels, beside sign-off
+
+CHECKS_DIR := build/checks
+CHECKS_THREADS ?= 4
+CHECKS_PYTHON ?= python3
+CHECKS_STA ?= sta
+CHECKS_LAYOUT_EXE ?= openroad
+CHECKS_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+CHECKS_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+# the routed databases; CHECKS_STAGE=3_place takes the placed ones, with estimated parasitics
+# and ideal clocks
+CHECKS_STAGE ?= 6_final
+CHECKS_QUAD_DEF ?= $(l0c_quad_RESULTS)/$(CHECKS_STAGE).def
+CHECKS_TOP_DEF ?= $(l0c_top_RESULTS)/$(CHECKS_STAGE).def
+CHECKS_QUAD_LEF ?= $(QUAD_VIEWS)/l0c_quad.lef
+ifeq ($(CHECKS_STAGE),3_place)
+CHECKS_PARASITICS := estimated
+CHECKS_CLOCKS := ideal
+else
+CHECKS_PARASITICS := extracted
+CHECKS_CLOCKS := propagated
+endif
+
+CHECKS_LEFS := $(CHECKS_PLATFORM)/lef/sg13g2_tech.lef $(CHECKS_PLATFORM)/lef/sg13g2_stdcell.lef \
+  $(CHECKS_SRAM)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(CHECKS_PLATFORM)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+CHECKS_LIBS_slow := $(CHECKS_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(CHECKS_SRAM)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+  $(CHECKS_PLATFORM)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+CHECKS_LIBS_fast := $(CHECKS_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(CHECKS_SRAM)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib \
+  $(CHECKS_PLATFORM)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib
+CHECKS_PARTITIONS := u_quad0 u_quad1 u_quad2 u_quad3
+
+# Each check reads a copy of the layouts, taken when they change and dated as the original. A DEF
+# that the flow is still writing lacks its last line and is refused. own-checks takes the copies
+# once, so that all of its checks judge the same layouts.
+CHECKS_LAYOUTS := $(CHECKS_DIR)/layouts
+CHECKS_REFRESH := $(if $(CHECKS_KEEP_LAYOUTS),,FORCE)
+checks_copy = @mkdir -p $(@D); \
+  test -f $(1) || { echo "no layout $(1)"; exit 1; }; \
+  cmp -s $(1) $@ || cp -p $(1) $@; \
+  tail -n 1 $@ | grep -q "^END $(2)" || { rm -f $@; echo "$(1) is incomplete"; exit 1; }
+
+$(CHECKS_LAYOUTS)/l0c_quad.def: $(CHECKS_REFRESH)
+	$(call checks_copy,$(CHECKS_QUAD_DEF),DESIGN)
+
+$(CHECKS_LAYOUTS)/l0c_top.def: $(CHECKS_REFRESH)
+	$(call checks_copy,$(CHECKS_TOP_DEF),DESIGN)
+
+$(CHECKS_LAYOUTS)/l0c_quad.lef: $(CHECKS_REFRESH)
+	$(call checks_copy,$(CHECKS_QUAD_LEF),LIBRARY)
+
+CHECKS_QUAD_COPY := $(CHECKS_LAYOUTS)/l0c_quad.def
+CHECKS_TOP_COPY := $(CHECKS_LAYOUTS)/l0c_top.def
+CHECKS_LEF_COPY := $(CHECKS_LAYOUTS)/l0c_quad.lef
+checks-layouts: $(CHECKS_QUAD_COPY) $(CHECKS_TOP_COPY) $(CHECKS_LEF_COPY)
+
+# netlist and parasitics of each level
+checks_views = mkdir -p $(2) && \
+  CHECK_DEF=$(1) CHECK_OUT=$(2) CHECK_LEFS="$(CHECKS_LEFS) $(3)" CHECK_LIBS="$(CHECKS_LIBS_slow) $(4)" \
+  CHECK_PARASITICS=$(CHECKS_PARASITICS) CHECK_RC_RULES=$(CHECKS_PLATFORM)/IHP_rcx_patterns.rules \
+  CHECK_RC_SETTINGS=$(CHECKS_PLATFORM)/setRC.tcl \
+  $(CHECKS_LAYOUT_EXE) -no_init -threads $(CHECKS_THREADS) -exit scripts/level_views.tcl > $(2)/views.log 2>&1 || \
+  { tail -20 $(2)/views.log; exit 1; }
+
+$(CHECKS_DIR)/views/l0c_quad/source: $(CHECKS_QUAD_COPY) scripts/level_views.tcl
+	$(call checks_views,$(CHECKS_QUAD_COPY),$(@D),,)
+
+$(CHECKS_DIR)/views/l0c_top/source: $(CHECKS_TOP_COPY) $(CHECKS_LEF_COPY) scripts/level_views.tcl
+	$(call checks_views,$(CHECKS_TOP_COPY),$(@D),$(CHECKS_LEF_COPY),$(QUAD_VIEWS)/l0c_quad_slow.lib)
+
+CHECKS_VIEWS := $(CHECKS_DIR)/views/l0c_quad/source $(CHECKS_DIR)/views/l0c_top/source
+
+# flat timing, one session a mode and corner
+flat_session = FLAT_TOP=l0c_top FLAT_PARTITIONS="$(CHECKS_PARTITIONS)" FLAT_MODE=$(1) FLAT_CORNER=$(2) \
+  FLAT_LIBS="$(CHECKS_LIBS_$(2))" FLAT_TOP_DIR=$(CHECKS_DIR)/views/l0c_top FLAT_QUAD_DIR=$(CHECKS_DIR)/views/l0c_quad \
+  FLAT_CLOCKS=$(CHECKS_CLOCKS) FLAT_SDC="$(3)" FLAT_REPORT=$(4) \
+  $(CHECKS_STA) -threads $(CHECKS_THREADS) -no_init -exit scripts/flat_timing.tcl > $(4:.rpt=.log) 2>&1 || \
+  { tail -20 $(4:.rpt=.log); exit 1; }
+
+CHECKS_FLAT_REPORTS := $(foreach mode,func shift,$(foreach corner,slow fast,$(CHECKS_DIR)/flat/$(mode)_$(corner).rpt))
+
+$(CHECKS_DIR)/flat/%.rpt: $(CHECKS_VIEWS) scripts/flat_timing.tcl constraints/l0c_top.func.sdc constraints/l0c_top.shift.sdc
+	@mkdir -p $(@D)
+	$(call flat_session,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),constraints/l0c_top.$(word 1,$(subst _, ,$*)).sdc,$@)
+
+check-flat-timing: $(CHECKS_FLAT_REPORTS)
+	$(CHECKS_PYTHON) scripts/check_flat.py timing $^
+
+check-clock-skew: $(CHECKS_FLAT_REPORTS)
+	$(CHECKS_PYTHON) scripts/check_flat.py skew $^
+
+# the flat run must fail with 3.7 ns of the core clock's period taken by uncertainty, and the
+# skew check on a report in which one partition's clock arrives late
+CHECKS_FAST_CLOCK := constraints/l0c_top.func.sdc tests/cases/flat_timing_fast_clock.sdc
+flat-timing-fails: $(CHECKS_VIEWS)
+	@mkdir -p $(CHECKS_DIR)/cases
+	$(call flat_session,func,slow,$(CHECKS_FAST_CLOCK),$(CHECKS_DIR)/cases/fast_clock.rpt)
+	! $(CHECKS_PYTHON) scripts/check_flat.py timing $(CHECKS_DIR)/cases/fast_clock.rpt
+
+clock-skew-fails:
+	! $(CHECKS_PYTHON) scripts/check_flat.py skew tests/cases/flat_skew_late_partition.rpt
+
+# scan flush of every chain, with cell models read from Liberty
+CHECKS_CELL_LIB := $(CHECKS_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+CHECKS_SRAM_MODELS := $(addprefix $(CHECKS_SRAM)/verilog/,RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+  RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+  RM_IHPSG13_1P_core_behavioral_bm_bist.v)
+
+$(CHECKS_DIR)/scan/cells.v: $(CHECKS_CELL_LIB)
+	@mkdir -p $(@D)
+	yosys -q -p "read_liberty -ignore_miss_func -ignore_miss_dir $<; write_verilog -noattr $@" > $(@D)/cells.log 2>&1 || \
+	  { tail $(@D)/cells.log; exit 1; }
+
+scan_build = mkdir -p $(1) && \
+  verilator --binary --timing -j $(CHECKS_THREADS) -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+  --top-module scan_flush_tb $(3) -Mdir $(1)/obj -o ../sim $(CHECKS_DIR)/scan/cells.v scripts/scan_cells.v \
+  $(CHECKS_SRAM_MODELS) $(2) scripts/scan_flush_tb.sv > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
+
+scan_run = (bits=$$($(CHECKS_PYTHON) scripts/check_scan_flush.py --top $(2) $(3)) || { echo "$$bits"; exit 1; }; \
+  $(1)/sim +bits=$$bits +seed=1 +verilator+rand+reset+2 > $(1)/run.log 2>&1; \
+  $(CHECKS_PYTHON) scripts/check_scan_flush.py --top $(2) --log $(1)/run.log $(3))
+
+CHECKS_QUAD_NETLIST := $(CHECKS_DIR)/views/l0c_quad/netlist.v
+CHECKS_TOP_NETLIST := $(CHECKS_DIR)/views/l0c_top/netlist.v
+
+CHECKS_SCAN_SOURCES := $(CHECKS_DIR)/scan/cells.v scripts/scan_cells.v scripts/scan_flush_tb.sv
+
+$(CHECKS_DIR)/scan/l0c_quad/sim: $(CHECKS_SCAN_SOURCES) $(CHECKS_DIR)/views/l0c_quad/source
+	$(call scan_build,$(@D),$(CHECKS_QUAD_NETLIST),)
+
+$(CHECKS_DIR)/scan/l0c_top/sim: $(CHECKS_SCAN_SOURCES) $(CHECKS_VIEWS)
+	$(call scan_build,$(@D),$(CHECKS_QUAD_NETLIST) $(CHECKS_TOP_NETLIST),+define+SCAN_TOP)
+
+check-scan-flush: $(CHECKS_DIR)/scan/l0c_quad/sim $(CHECKS_DIR)/scan/l0c_top/sim
+	@echo "l0c_quad:"
+	@$(call scan_run,$(CHECKS_DIR)/scan/l0c_quad,l0c_quad,$(CHECKS_QUAD_NETLIST)); status=$$?; \
+	echo "l0c_top:"; \
+	$(call scan_run,$(CHECKS_DIR)/scan/l0c_top,l0c_top,$(CHECKS_QUAD_NETLIST) $(CHECKS_TOP_NETLIST)) && test $$status -eq 0
+
+# a partition whose chains 5, 6 and 7 are broken
+scan-flush-fails: $(CHECKS_SCAN_SOURCES)
+	$(call scan_build,$(CHECKS_DIR)/cases/scan,tests/cases/scan_broken_chain.v,)
+	! $(call scan_run,$(CHECKS_DIR)/cases/scan,l0c_quad,tests/cases/scan_broken_chain.v)
+
+# utilization and outline of the routed levels
+check-utilization: $(CHECKS_QUAD_COPY) $(CHECKS_TOP_COPY) $(CHECKS_LEF_COPY)
+	$(CHECKS_PYTHON) scripts/check_utilization.py --top $(CHECKS_TOP_COPY) --partition $(CHECKS_QUAD_COPY) \
+	  $(CHECKS_LEFS) $(CHECKS_LEF_COPY)
+
+utilization-fails:
+	! $(CHECKS_PYTHON) scripts/check_utilization.py --top tests/cases/utilization_wide_top.def \
+	  --partition tests/cases/utilization_partition.def $(CHECKS_LEFS) tests/cases/targets_bad_partition.lef
+
+# the remaining targets of the specification
+check-channels: $(CHECKS_TOP_COPY) $(CHECKS_LEF_COPY)
+	$(CHECKS_PYTHON) scripts/check_targets.py channels $(CHECKS_TOP_COPY) $(CHECKS_LEF_COPY)
+
+check-keepout: $(CHECKS_TOP_COPY) $(CHECKS_LEF_COPY)
+	$(CHECKS_PYTHON) scripts/check_targets.py keepout $(CHECKS_TOP_COPY) $(CHECKS_LEFS) $(CHECKS_LEF_COPY)
+
+check-pins: $(CHECKS_TOP_COPY)
+	$(CHECKS_PYTHON) scripts/check_targets.py pins $(CHECKS_TOP_COPY)
+
+check-partition-layers: $(CHECKS_LEF_COPY)
+	$(CHECKS_PYTHON) scripts/check_targets.py layers $(CHECKS_LEF_COPY)
+
+# drop of both levels from their sign-off reports, which a whole run writes
+CHECKS_SIGNOFF_REPORTS ?= build/signoff/l0c_quad/report.json build/signoff/l0c_top/report.json
+check-ir-share:
+	$(CHECKS_PYTHON) scripts/check_targets.py ir $(CHECKS_SIGNOFF_REPORTS)
+
+# the ECO's changed instances against the frozen partition, once the ECO has its own sign-off run
+ECO_FROZEN_REPORT ?= build/signoff/l0c_quad/report.json
+ECO_REPORT ?= build/signoff/l0c_quad_eco/report.json
+check-eco-share:
+	$(CHECKS_PYTHON) scripts/check_targets.py eco $(ECO_FROZEN_REPORT) $(ECO_REPORT)
+
+targets-fails:
+	! $(CHECKS_PYTHON) scripts/check_targets.py channels tests/cases/targets_bad_top.def tests/cases/targets_bad_partition.lef
+	! $(CHECKS_PYTHON) scripts/check_targets.py keepout tests/cases/targets_bad_top.def $(CHECKS_LEFS) \
+	  tests/cases/targets_bad_partition.lef
+	! $(CHECKS_PYTHON) scripts/check_targets.py pins tests/cases/targets_bad_top.def
+	! $(CHECKS_PYTHON) scripts/check_targets.py layers tests/cases/targets_bad_partition.lef
+	! $(CHECKS_PYTHON) scripts/check_targets.py ir tests/cases/ir_share_quad.json tests/cases/ir_share_top.json
+	! $(CHECKS_PYTHON) scripts/check_targets.py eco tests/cases/eco_frozen_report.json tests/cases/eco_change_report.json
+
+# the four-state run is the simulator's, in the tools' own include
+include tools/checks_sim.mk
+
+# every own check, each run to its end; the target fails if any of them failed
+CHECKS_MAKEFILE := $(firstword $(MAKEFILE_LIST))
+run_each = failed=""; \
+  for target in $(1); do \
+    echo "== $$target"; \
+    $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) $(3) $$target || failed="$$failed $$target"; \
+  done; \
+  test -z "$$failed" || { echo "$(2):$$failed"; exit 1; }
+
+OWN_CHECKS := check-flat-timing check-clock-skew check-scan-flush check-reset-x check-utilization \
+  check-channels check-keepout check-pins check-partition-layers check-ir-share
+own-checks: checks-layouts
+	@$(call run_each,$(OWN_CHECKS),own checks failed,CHECKS_KEEP_LAYOUTS=1)
+
+# each check seen to fail on its bad input
+OWN_CHECKS_FAIL := flat-timing-fails clock-skew-fails scan-flush-fails reset-x-fails utilization-fails targets-fails
+own-checks-fail:
+	@$(call run_each,$(OWN_CHECKS_FAIL),checks that passed a bad input)
+
+.PHONY: own-checks own-checks-fail checks-layouts check-flat-timing check-clock-skew check-scan-flush check-utilization \
+  check-channels check-keepout check-pins check-partition-layers check-ir-share check-eco-share \
+  flat-timing-fails clock-skew-fails scan-flush-fails utilization-fails targets-fails
