@@ -82,7 +82,7 @@ $(l0c_quad_RESULTS)/3_place.odb.v: $(l0c_quad_RESULTS)/3_place.odb
 	$(call orfs,l0c_quad) $(@F)
 
 # the test command, which runs every step and fails at the end if any step failed
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 ci:
 	failed=""; \

@@ -1,7 +1,7 @@
 package l0c_model_pkg;
 
   localparam int BOARDS = 16;
-  localparam int OPEN_FRAMES = 8;
+  localparam int OPEN_FRAMES = 12;
   localparam int FRAME_TICKS = 256;
   localparam int FILTER_DEPTH = 8;
   localparam int MAX_CHOICES = 4096;
@@ -59,6 +59,7 @@ package l0c_model_pkg;
 
   typedef enum int {
     READ_EXACT,
+    READ_STATUS,
     READ_CORE
   } read_kind_t;
 
@@ -534,13 +535,16 @@ package l0c_model_pkg;
 
     // register port
 
-    function void register_write(logic [11:0] addr, logic [31:0] data);
+    // byte lanes whose strobe is low keep their value
+    function void register_write(logic [11:0] addr, logic [31:0] data, logic [3:0] strobe = 4'hF);
+      logic [15:0] value;
       if (reg_in_reset) begin
         error($sformatf("write to 0x%03h accepted while reg_rst_n was asserted", addr));
         return;
       end
       case (addr)
         ADDR_CTRL: begin
+          if (!strobe[0]) return;
           filter_enable = data[0];
           push_setting();
           if (data[1]) begin
@@ -549,12 +553,15 @@ package l0c_model_pkg;
           end
         end
         ADDR_TIMEOUT: begin
-          timeout = int'(data[15:0]);
+          value = 16'(timeout);
+          if (strobe[0]) value[7:0] = data[7:0];
+          if (strobe[1]) value[15:8] = data[15:8];
+          timeout = int'(value);
           push_setting();
         end
         ADDR_DUP_CFG: begin
-          window = int'(data[3:0]);
-          overlap = int'(data[11:8]);
+          if (strobe[0]) window = int'(data[3:0]);
+          if (strobe[1]) overlap = int'(data[11:8]);
           push_setting();
         end
         default: ;
@@ -600,13 +607,14 @@ package l0c_model_pkg;
           request.value = {20'd0, 4'(overlap), 4'd0, 4'(window)};
           request.mask = 32'h0000_0F0F;
         end
+        ADDR_STATUS: request.kind = READ_STATUS;
         default: request.kind = READ_CORE;
       endcase
       reads.push_back(request);
     endfunction
 
     function bit core_mapped(logic [11:0] addr);
-      if (addr >= ADDR_STATUS && addr <= ADDR_DUP_DROPPED) return 1'b1;
+      if (addr >= ADDR_FRAMES_CLOSED && addr <= ADDR_DUP_DROPPED) return 1'b1;
       if (addr >= ADDR_MISSED && addr < ADDR_MISSED + 12'h040) return 1'b1;
       if (addr >= ADDR_BOARD && addr < ADDR_BOARD + 12'h400) return 1'b1;
       return 1'b0;
@@ -632,9 +640,24 @@ package l0c_model_pkg;
                           request.value, request.mask));
         return;
       end
-      // core-domain address: an error response while the core is in reset, never a hang
       reset_both = core_reset_certain(request.requested) && core_reset_certain(now);
       clear_both = core_running_certain(request.requested) && core_running_certain(now);
+
+      // STATUS comes from the register domain and answers OKAY in a core reset too
+      if (request.kind == READ_STATUS) begin
+        if (resp !== RESP_OKAY) error($sformatf("read of STATUS answered %0d, expected OKAY", resp));
+        if ((data & 32'hFFFC_E0E0) !== 32'd0) error($sformatf("STATUS read 0x%08h, unused bits set", data));
+        if (data[17] === 1'b1) begin
+          if (data[16:0] !== '0) error($sformatf("STATUS read 0x%08h in core reset, expected 0x00020000", data));
+          if (clear_both) error("STATUS shows the core in reset while it is running");
+        end else begin
+          if (reset_both) error($sformatf("STATUS read 0x%08h while the core was in reset", data));
+          if (settled) check_status(data);
+        end
+        return;
+      end
+
+      // other core-domain addresses: an error response while the core is in reset, never a hang
       if (!(addr_is_core_register(request.addr))) begin
         if (data !== 32'd0) error($sformatf("unmapped address 0x%03h read 0x%08h", request.addr, data));
         if (clear_both && resp !== RESP_OKAY) error($sformatf("unmapped address 0x%03h answered %0d", request.addr, resp));
@@ -673,10 +696,6 @@ package l0c_model_pkg;
       mask = 32'hFFFF_FFFF;
       low = 0;
       high = 0;
-      if (addr == ADDR_STATUS) begin
-        check_status(data);
-        return;
-      end
       if (addr == ADDR_FRAMES_CLOSED) begin
         name = "FRAMES_CLOSED";
         low = frames_closed;
@@ -735,7 +754,6 @@ package l0c_model_pkg;
         error($sformatf("STATUS.D is %0d, expected %0d", data[12:8], trailers % 32));
       if (running_lo == running_hi && data[16] !== running_lo)
         error($sformatf("STATUS.running is %0d, expected %0d", data[16], running_lo));
-      if (data[17] !== 1'b0) error("STATUS shows the core in reset while it is running");
     endfunction
 
     function void write_response(logic [1:0] resp);

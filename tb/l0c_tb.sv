@@ -111,6 +111,7 @@ module l0c_tb;
   event sampled;
 
   tdc_item_t board_queue[BOARDS][$];
+  longint taken_cycle[BOARDS][$];
   int idle_count[BOARDS];
   logic [15:0] taken;
   bit flush_request;
@@ -126,6 +127,12 @@ module l0c_tb;
   longint accepted_count;
   logic [11:0] aw_pending[$];
   logic [31:0] w_pending[$];
+  logic [3:0] strobe_pending[$];
+  logic [2:0] reg_rst_history;
+  bit read_open;
+  bit address_open;
+  bit data_open;
+  bit end_level;
 
   function automatic void bench_error(string text);
     bench_errors++;
@@ -203,18 +210,50 @@ module l0c_tb;
     link_ready = link_ready_next();
     tick40 = tick_at(cycle);
     burst_start = start_request;
-    burst_end = end_request;
+    burst_end = end_request || end_level;
     start_request = 1'b0;
     end_request = 1'b0;
   endtask
 
   task automatic axi_monitor();
-    if (axil_arvalid === 1'b1 && axil_arready === 1'b1) model.read_request(axil_araddr);
-    if (axil_awvalid === 1'b1 && axil_awready === 1'b1) aw_pending.push_back(axil_awaddr);
-    if (axil_wvalid === 1'b1 && axil_wready === 1'b1) w_pending.push_back(axil_wdata);
-    while (aw_pending.size() > 0 && w_pending.size() > 0) model.register_write(aw_pending.pop_front(), w_pending.pop_front());
-    if (axil_bvalid === 1'b1 && axil_bready === 1'b1) model.write_response(axil_bresp);
-    if (axil_rvalid === 1'b1 && axil_rready === 1'b1) model.read_response(axil_rdata, axil_rresp);
+    // one read and one write at a time: a channel is not ready again before its response
+    if (read_open && axil_arready === 1'b1) bench_error("axil_arready is high while a read is in progress");
+    if (address_open && axil_awready === 1'b1) bench_error("axil_awready is high while a write is in progress");
+    if (data_open && axil_wready === 1'b1) bench_error("axil_wready is high while a write is in progress");
+
+    if (axil_arvalid === 1'b1 && axil_arready === 1'b1) begin
+      model.read_request(axil_araddr);
+      read_open = 1'b1;
+    end
+    if (axil_awvalid === 1'b1 && axil_awready === 1'b1) begin
+      aw_pending.push_back(axil_awaddr);
+      address_open = 1'b1;
+    end
+    if (axil_wvalid === 1'b1 && axil_wready === 1'b1) begin
+      w_pending.push_back(axil_wdata);
+      strobe_pending.push_back(axil_wstrb);
+      data_open = 1'b1;
+    end
+    while (aw_pending.size() > 0 && w_pending.size() > 0)
+      model.register_write(aw_pending.pop_front(), w_pending.pop_front(), strobe_pending.pop_front());
+    if (axil_bvalid === 1'b1 && axil_bready === 1'b1) begin
+      model.write_response(axil_bresp);
+      address_open = 1'b0;
+      data_open = 1'b0;
+    end
+    if (axil_rvalid === 1'b1 && axil_rready === 1'b1) begin
+      model.read_response(axil_rdata, axil_rresp);
+      read_open = 1'b0;
+    end
+
+    // a transfer in progress is abandoned once the synchronized reset reaches the slave,
+    // two or three reg_clk edges after the pin
+    if (!reg_rst_history[1] || !reg_rst_history[2]) begin
+      read_open = 1'b0;
+      address_open = 1'b0;
+      data_open = 1'b0;
+    end
+    reg_rst_history = {reg_rst_history[1:0], reg_rst_n};
     if (!reg_rst_n && cycle > reg_reset_from + 8 && (axil_awready !== 1'b0 || axil_wready !== 1'b0 || axil_arready !== 1'b0))
       bench_error("an AXI4-Lite channel is ready while reg_rst_n is asserted");
   endtask
@@ -223,6 +262,7 @@ module l0c_tb;
   task automatic sample();
     taken = tdc_valid & tdc_ready;
     accepted_count += $countones(taken);
+    for (int b = 0; b < BOARDS; b++) if (taken[b]) taken_cycle[b].push_back(cycle);
     model.begin_cycle(cycle);
     model.resets(rst_n, reg_rst_n);
     if (reg_clk === 1'b0) axi_monitor();
@@ -299,6 +339,18 @@ module l0c_tb;
     end
   endtask
 
+  task automatic wait_board(int board, longint limit = 40000);
+    longint start;
+    start = cycle;
+    while (tdc_valid[board] || board_queue[board].size() > 0) begin
+      @(sampled);
+      if (cycle - start > limit) begin
+        bench_error($sformatf("board %0d did not finish sending", board));
+        stop_run();
+      end
+    end
+  endtask
+
   task automatic wait_quiet(int idle = 200, longint limit = 60000);
     longint start;
     int link_idle;
@@ -339,15 +391,20 @@ module l0c_tb;
     #(period_ns / 4.0);
   endtask
 
+  // a positive data_delay offers the write data that many reg_clk cycles after the address,
+  // a negative one the address after the data
   task automatic axil_access(input bit do_write, input bit do_read, input logic [11:0] write_addr,
                              input logic [31:0] write_data, input logic [11:0] read_addr,
                              output logic [31:0] read_data, output logic [1:0] read_resp,
-                             output logic [1:0] write_resp, output longint write_edge, output longint read_edge);
+                             output logic [1:0] write_resp, output longint write_edge, output longint read_edge,
+                             input logic [3:0] strobe = 4'hF, input int data_delay = 0);
     bit aw_done;
     bit w_done;
     bit b_done;
     bit ar_done;
     bit r_done;
+    bit aw_started;
+    bit w_started;
     int waited;
     reg_drive_point();
     aw_done = !do_write;
@@ -355,24 +412,30 @@ module l0c_tb;
     b_done = !do_write;
     ar_done = !do_read;
     r_done = !do_read;
+    aw_started = !do_write;
+    w_started = !do_write;
     write_edge = -1;
     read_edge = -1;
     read_data = '0;
     read_resp = '0;
     write_resp = '0;
-    if (do_write) begin
-      axil_awaddr = write_addr;
-      axil_awvalid = 1'b1;
-      axil_wdata = write_data;
-      axil_wstrb = 4'hF;
-      axil_wvalid = 1'b1;
-    end
     if (do_read) begin
       axil_araddr = read_addr;
       axil_arvalid = 1'b1;
     end
     waited = 0;
     while (!(b_done && r_done)) begin
+      if (!aw_started && waited >= -data_delay) begin
+        axil_awaddr = write_addr;
+        axil_awvalid = 1'b1;
+        aw_started = 1'b1;
+      end
+      if (!w_started && waited >= data_delay) begin
+        axil_wdata = write_data;
+        axil_wstrb = strobe;
+        axil_wvalid = 1'b1;
+        w_started = 1'b1;
+      end
       reg_sample_point();
       if (axil_bvalid === 1'b1 && aw_done && w_done && !b_done) begin
         b_done = 1'b1;
@@ -403,13 +466,15 @@ module l0c_tb;
     end
   endtask
 
-  task automatic axil_write(input logic [11:0] addr, input logic [31:0] data);
+  task automatic axil_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strobe = 4'hF,
+                            input int data_delay = 0);
     logic [31:0] read_data;
     logic [1:0] read_resp;
     logic [1:0] write_resp;
     longint write_edge;
     longint read_edge;
-    axil_access(1'b1, 1'b0, addr, data, '0, read_data, read_resp, write_resp, write_edge, read_edge);
+    axil_access(1'b1, 1'b0, addr, data, '0, read_data, read_resp, write_resp, write_edge, read_edge, strobe,
+                data_delay);
   endtask
 
   task automatic axil_read(input logic [11:0] addr, output logic [31:0] data, output logic [1:0] resp);
@@ -428,6 +493,12 @@ module l0c_tb;
     axil_read(addr, data, resp);
   endtask
 
+  task automatic write_back(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strobe = 4'hF,
+                            input int data_delay = 0);
+    axil_write(addr, data, strobe, data_delay);
+    read_register(addr);
+  endtask
+
   task automatic check_counters(bit every_register = 1'b0);
     int last;
     last = every_register ? 15 : 3;
@@ -442,6 +513,17 @@ module l0c_tb;
     wait_cycles(4);
     model.settled = 1'b0;
   endtask
+
+  function automatic void expect_complete(int first_epoch);
+    foreach (model.finished[i])
+      if (model.finished[i].epoch >= first_epoch && model.finished[i].mask != 16'd0)
+        bench_error($sformatf("frame %0d closed with boards missing (0x%04h)", model.finished[i].seq,
+                              model.finished[i].mask));
+  endfunction
+
+  function automatic void expect_no_loss();
+    for (int b = 0; b < BOARDS; b++) if (model.late_hi[b] != 0) bench_error($sformatf("board %0d lost words", b));
+  endfunction
 
   // stimulus
 
@@ -606,41 +688,78 @@ module l0c_tb;
   endtask
 
   task automatic run_skew();
+    logic [31:0] data;
+    logic [1:0] resp;
+    int watch;
+    int first;
     maker.gap_max = 0;
 
-    // boards 3 and 12 run as far ahead as the frame window lets them
-    for (int f = 0; f < 12; f++) begin
-      send_frame(3, f, 16);
-      send_frame(12, f, rng.range(10, 22));
-    end
-    for (int f = 0; f < 12; f++) begin
+    // board 3 sends F frames of 20 and 12 primitives, 16 on average, which need 18 pages, so
+    // only the page pool can hold it. Board 12 sends F + 1 frames of two primitives, and its
+    // frame F waits for the window.
+    for (int f = 0; f < OPEN_FRAMES; f++) send_frame(3, f, (f % 2 == 0) ? 20 : 12);
+    for (int f = 0; f < OPEN_FRAMES; f++) send_frame(12, f, 2);
+    watch = taken_cycle[12].size() + board_queue[12].size();
+    send_frame(12, OPEN_FRAMES, 2);
+    wait_cycles(400);
+    for (int f = 0; f < OPEN_FRAMES; f++) begin
       for (int b = 0; b < BOARDS; b++) if (b != 3 && b != 12) send_frame(b, f, 8);
       wait_cycles(250);
     end
     wait_quiet();
-    if (model.held_lo[3] == 0 || model.held_lo[12] == 0) bench_error("boards 3 and 12 were never held");
+    if (model.held_lo[3] == 0) bench_error("board 3 was never held by its page pool");
+    if (model.held_lo[12] == 0) bench_error("board 12 was never held at the window");
 
-    // board 0 seven frames behind the others
+    // one word may wait behind the held open marker, the next only once frame 0 has closed
+    if (taken_cycle[12].size() < watch + 3) bench_error("board 12 did not send its last frame");
+    else if (taken_cycle[12][watch + 2] <= model.finished[0].close_lo)
+      bench_error($sformatf("board 12 sent frame %0d at cycle %0d, before frame 0 closed at %0d", OPEN_FRAMES,
+                            taken_cycle[12][watch + 2], model.finished[0].close_lo));
+
+    // the others F - 1 ahead and board 0 catching up seven frames with the link stalled, so
+    // that the closed frames wait to drain while the others store further frames
+    first = OPEN_FRAMES;
     for (int b = 1; b < BOARDS; b++)
-      for (int f = 12; f < 22; f++) send_frame(b, f, 8);
-    wait_cycles(1500);
-    for (int f = 12; f < 22; f++) begin
-      send_frame(0, f, 8);
+      for (int f = first; f < first + OPEN_FRAMES + 7; f++) if (!(b == 12 && f == first)) send_frame(b, f, 16);
+    wait_cycles(600);
+    link_mode = LINK_STALL;
+    for (int f = first; f < first + 7; f++) send_frame(0, f, 16);
+    wait_board(0);
+    wait_cycles(600);
+    model.settled = 1'b1;
+    axil_read(ADDR_STATUS, data, resp);
+    model.settled = 1'b0;
+    if (data[12:8] == data[4:0]) bench_error("no closed frame waits to drain while the link is stalled");
+    link_mode = LINK_ALWAYS;
+    for (int f = first + 7; f < first + OPEN_FRAMES + 7; f++) begin
+      send_frame(0, f, 16);
       wait_cycles(150);
     end
     wait_quiet();
+
+    // every board fills its 16 pages within one frame, and the last words fit the last page
+    for (int b = 0; b < BOARDS; b++) send_frame(b, first + OPEN_FRAMES + 7, 250);
+    wait_quiet();
+    expect_complete(0);
+    expect_no_loss();
     check_counters();
   endtask
 
   task automatic run_silent();
+    int last;
     axil_write(ADDR_TIMEOUT, 32);
     begin_burst();
     maker.gap_max = 1;
-    for (int s = 0; s < 23; s++) begin
+
+    // board 11 stays dead until its lag passes 127 and it is marked lost, and then sends
+    // a frame that must be dropped as late
+    last = 131;
+    for (int s = 0; s <= last; s++) begin
       wait_timer(s * FRAME_TICKS + 100);
       for (int b = 0; b < BOARDS; b++) begin
-        if (b == 11) continue;
+        if (b == 11 && s != last - 1) continue;
         if (b == 6 && s >= 3 && s < 20) continue;
+        if (b == 6 && s > 22) continue;
         if (b == 10 && s >= 5 && s < 10) continue;
         if (b == 6 && s == 20) begin
           for (int old = 3; old <= 10; old++) send_frame(b, old, 4);
@@ -649,13 +768,27 @@ module l0c_tb;
         end else if (b == 10 && s == 10) begin
           for (int old = 5; old <= 10; old++) send_frame(b, old, 4);
         end else begin
-          send_frame(b, s, 4);
+          send_frame(b, s, (s > 22 && b != 11) ? 1 : 4);
         end
       end
     end
-    wait_timer(22 * FRAME_TICKS + 200);
+    wait_timer(last * FRAME_TICKS + 200);
     finish_burst();
     wait_quiet();
+    if (model.late_hi[11] != 6)
+      bench_error($sformatf("board 11 lost %0d words, expected its last frame of 6", model.late_hi[11]));
+    check_counters();
+
+    // the restart takes both dropped boards back
+    begin_burst();
+    for (int s = 0; s < 2; s++) begin
+      wait_timer(s * FRAME_TICKS + 100);
+      send_all(s, 4);
+    end
+    wait_timer(FRAME_TICKS + 200);
+    finish_burst();
+    wait_quiet();
+    expect_complete(model.epoch);
     check_counters();
   endtask
 
@@ -680,11 +813,8 @@ module l0c_tb;
     wait_boards();
     finish_burst();
     wait_quiet();
-    foreach (model.finished[i])
-      if (model.finished[i].mask != 16'd0)
-        bench_error($sformatf("frame %0d closed with boards missing (0x%04h)", model.finished[i].seq,
-                              model.finished[i].mask));
-    for (int b = 0; b < BOARDS; b++) if (model.late_hi[b] != 0) bench_error($sformatf("board %0d lost words", b));
+    expect_complete(0);
+    expect_no_loss();
     axil_read(ADDR_FRAMES_TIMEOUT, data, resp);
     if (data != 32'd0) bench_error($sformatf("%0d frames closed by deadline under backpressure", data));
     check_counters();
@@ -839,7 +969,7 @@ module l0c_tb;
       maker.key_high = 4095;
       if (s == 3) begin
         wait_timer(3 * FRAME_TICKS + 150);
-        end_request = 1'b1;
+        end_level = 1'b1;
       end
     end
 
@@ -857,7 +987,8 @@ module l0c_tb;
     push(4, items);
     wait_quiet();
 
-    // burst start while frame 7 drains and frames 8 and 9 are open
+    // burst start while frame 7 drains and frames 8 and 9 are open, with burst_end still high
+    // from the last burst, which must not end the new one
     send_all(5, 4);
     send_all(6, 4);
     wait_quiet();
@@ -890,9 +1021,10 @@ module l0c_tb;
       end
     end
     time_base = cycle - 2;
+    end_level = 1'b0;
     for (int s = 1; s < 3; s++) begin
       wait_timer(s * FRAME_TICKS + 100);
-      send_all(s, 4);
+      for (int b = 0; b < BOARDS; b++) send_frame(b, s, 4, !(b == 6 && s == 1));
     end
     wait_timer(2 * FRAME_TICKS + 200);
     finish_burst();
@@ -919,6 +1051,7 @@ module l0c_tb;
 
   task automatic run_registers();
     tdc_item_t items[$];
+    int first;
 
     // reset values and the whole map
     model.settled = 1'b1;
@@ -926,20 +1059,24 @@ module l0c_tb;
     foreach (far_addresses[i]) read_register(far_addresses[i]);
 
     // read and write
-    axil_write(ADDR_CTRL, 32'h0000_0000);
-    read_register(ADDR_CTRL);
-    axil_write(ADDR_CTRL, 32'hFFFF_FFFD);
-    read_register(ADDR_CTRL);
-    axil_write(ADDR_TIMEOUT, 32'h0000_A5A5);
-    read_register(ADDR_TIMEOUT);
-    axil_write(ADDR_TIMEOUT, 32'hFFFF_5A5A);
-    read_register(ADDR_TIMEOUT);
-    axil_write(ADDR_DUP_CFG, 32'h0000_0F0F);
-    read_register(ADDR_DUP_CFG);
-    axil_write(ADDR_DUP_CFG, 32'hFFFF_F0F0);
-    read_register(ADDR_DUP_CFG);
-    axil_write(ADDR_DUP_CFG, 32'h0000_0A05);
-    read_register(ADDR_DUP_CFG);
+    write_back(ADDR_CTRL, 32'h0000_0000);
+    write_back(ADDR_CTRL, 32'hFFFF_FFFD);
+    write_back(ADDR_TIMEOUT, 32'h0000_A5A5);
+    write_back(ADDR_TIMEOUT, 32'hFFFF_5A5A);
+    write_back(ADDR_DUP_CFG, 32'h0000_0F0F);
+    write_back(ADDR_DUP_CFG, 32'hFFFF_F0F0);
+    write_back(ADDR_DUP_CFG, 32'h0000_0A05);
+
+    // byte lanes, and address and data in either order
+    axil_write(ADDR_TIMEOUT, 32'h0000_1234);
+    write_back(ADDR_TIMEOUT, 32'h0000_5678, 4'b0001);
+    write_back(ADDR_TIMEOUT, 32'h0000_9ABC, 4'b0010);
+    write_back(ADDR_TIMEOUT, 32'hFFFF_FFFF, 4'b1100);
+    write_back(ADDR_DUP_CFG, 32'h0000_0C03, 4'b0001);
+    write_back(ADDR_DUP_CFG, 32'h0000_0C0E, 4'b0010);
+    write_back(ADDR_CTRL, 32'h0000_0000, 4'b1110);
+    write_back(ADDR_TIMEOUT, 32'h0000_0321, 4'hF, 3);
+    write_back(ADDR_DUP_CFG, 32'h0000_0A05, 4'hF, -2);
 
     // read-only and unmapped addresses ignore writes
     foreach (fixed_addresses[i]) begin
@@ -972,6 +1109,9 @@ module l0c_tb;
     add_hit(0, 123, 0, 100);
     add_hit(1, 0, 0, 101);
     send_dup_frame(10);
+
+    // a clear on a byte lane that is not written does nothing
+    axil_write(ADDR_CTRL, 32'h0000_0002, 4'b1110);
     check_counters(1'b1);
 
     // deadlines: board 1 misses frame 1, then sends a late word
@@ -989,16 +1129,45 @@ module l0c_tb;
     wait_quiet();
     check_counters(1'b1);
 
-    // counter clear, with board 5 held while it lands
-    for (int f = 0; f < 12; f++) send_frame(5, f, 2);
+    // counter clear, with board 5 held at the window while it lands
+    for (int f = 0; f < OPEN_FRAMES + 4; f++) send_frame(5, f, 2);
     wait_cycles(300);
     axil_write(ADDR_CTRL, 32'h0000_0003);
     read_register(ADDR_CTRL);
     wait_cycles(100);
-    for (int f = 0; f < 12; f++)
+    for (int f = 0; f < OPEN_FRAMES + 4; f++)
       for (int b = 0; b < BOARDS; b++) if (b != 5) send_frame(b, f, 2);
     wait_quiet();
     check_counters(1'b1);
+
+    // upper counter halves: board 1 stores 65,536 primitives, nearly all dropped as
+    // duplicates of a board 0 primitive or of a neighbour in the stream, boards 2 and 3 store
+    // more than 1,024 each, and the boards queued ahead wait at the window for more than
+    // 65,536 cycles
+    axil_write(ADDR_DUP_CFG, 32'h0000_010F);
+    maker.gap_max = 0;
+    first = int'(model.closes_lo);
+    for (int f = first; f < first + 256; f++) begin
+      for (int b = 0; b < BOARDS; b++) begin
+        if (b == 2 || b == 3) begin
+          maker.frame(f, 8, items);
+        end else begin
+          items.push_back(item(open_marker(f, 19'(rng.next()))));
+          for (int j = 0; j < 32; j++) begin
+            if (b == 0) items.push_back(item(hit(126, 1'b0, f, 16 * j, rng.range(0, 127))));
+            if (b == 1)
+              for (int i = 1; i <= 8; i++) items.push_back(item(hit(0, 1'b0, f, 16 * j + i, rng.range(0, 127))));
+          end
+          items.push_back(item(end_marker(f, 19'(rng.next()))));
+        end
+        push(b, items);
+      end
+    end
+    wait_quiet(200, 120000);
+    check_counters(1'b1);
+    if (model.stored_lo[1] < 65536) bench_error("STORED[1] did not pass 65,535");
+    if (model.held_lo[2] < 65536) bench_error("HELD[2] did not pass 65,535");
+    if (model.dropped_lo < 65536) bench_error("DUP_DROPPED did not pass 65,535");
   endtask
 
   task automatic run_resets();
@@ -1068,6 +1237,28 @@ module l0c_tb;
     read_register(ADDR_DUP_CFG);
     wait_quiet();
     send_all(5, 6);
+    wait_quiet();
+    check_counters();
+
+    // rst_n from 0 to 9 cycles after a board counter read was taken. A read caught at 0
+    // cannot have been answered before the core domain entered reset.
+    for (int delay = 0; delay < 10; delay++) begin
+      fork
+        begin
+          axil_read(ADDR_BOARD + 12'h140, data, resp);
+          if (delay == 0 && resp !== RESP_SLVERR) bench_error("a read in flight at rst_n did not end with SLVERR");
+        end
+        begin
+          while (!read_open) @(sampled);
+          wait_cycles(delay);
+          core_reset_request = 1'b1;
+        end
+      join
+      wait_cycles(16);
+      core_reset_request = 1'b0;
+      wait_cycles(24);
+    end
+    send_all(0, 6);
     wait_quiet();
     check_counters();
   endtask
@@ -1173,6 +1364,11 @@ module l0c_tb;
     link_run = 0;
     link_level = 1'b1;
     accepted_count = 0;
+    reg_rst_history = '0;
+    read_open = 1'b0;
+    address_open = 1'b0;
+    data_open = 1'b0;
+    end_level = 1'b0;
     for (int b = 0; b < BOARDS; b++) begin
       idle_count[b] = 0;
       board_queue[b].delete();
@@ -1196,14 +1392,20 @@ module l0c_tb;
       "latency": run_latency();
       "timeout": run_timeout();
       "skew": run_skew();
-      "silent": run_silent();
+      "silent": begin
+        cycle_limit = 150000;
+        run_silent();
+      end
       "backpressure": begin
         cycle_limit = 80000;
         run_backpressure();
       end
       "dupfilter": run_dupfilter();
       "burst": run_burst();
-      "registers": run_registers();
+      "registers": begin
+        cycle_limit = 150000;
+        run_registers();
+      end
       "resets": run_resets();
       "random": run_random();
       default: bench_error($sformatf("unknown test %s", test_name));
