@@ -705,12 +705,15 @@ in the four-state simulator.
        that meets the deadline (only its frame affected), and a board that sends
        more than 256 primitives in one frame
    * - skew
-     - A board F - 1 frames ahead at 16 primitives a frame (no word lost, held
-       cycles counted), a board F frames ahead (held), and one board seven
-       frames behind while the rest are F - 1 ahead
+     - A board F frames of 16 primitives on average ahead, held by its page
+       pool alone (no word lost, held cycles counted), a board F frames ahead
+       held by the window, and one board that starts F - 1 frames behind and
+       catches up seven frames while the link is stalled and closed frames wait
+       to drain
    * - silent
      - A board silent for at least 17 frames that resumes with its old frames,
-       and a dead board while the others run
+       and a dead board while the others run, kept until it is marked lost and
+       taken back by a restart
    * - backpressure
      - ``link_ready`` low for more than 32 frame periods under traffic with the
        packet buffer full, then released, with all frames complete and in order
@@ -721,11 +724,13 @@ in the four-state simulator.
    * - burst
      - Burst start and end, and a restart with frames still open and draining
    * - registers
-     - All registers: reset values, write and read back, read-only and unmapped
-       addresses, a read and a write together, counter clear
+     - All registers: reset values, write and read back with byte strobes,
+       read-only and unmapped addresses, a read and a write together, counter
+       clear, and counters taken past their lower 16 bits
    * - resets
-     - Each reset alone in mid-traffic, no transfer during reset, and an access
-       in the first cycle after each reset ends
+     - Each reset alone in mid-traffic, no transfer during reset, a core reset
+       at every cycle of a counter read, and an access in the first cycle after
+       each reset ends
    * - random
      - Random traffic and ready patterns against the model (seed 1)
 
