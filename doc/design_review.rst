@@ -24,7 +24,7 @@ specification, section Verification.
      - Each link word carries two 31-bit primitives and the header carries the
        frame number, so the header and trailer fit into link cycles that pair
        words do not use.
-     - workload, ``primitives_per_kcycle`` (planned, not yet run)
+     - workload: ``primitives_per_kcycle`` 999 (signoff-02, bench)
    * - R2
      - Open frames and closed frames still draining shared the same slots. At
        F = 8, with board 0 seven frames late and the others waiting at frame
@@ -37,8 +37,8 @@ specification, section Verification.
        only inside both windows, no close while the window is full, and the
        effective time halted while the window is full or the link stalls.
      - skew (one board seven frames late, the others F - 1 ahead) and
-       backpressure (link stalled for more than 32 frame periods) (planned, not
-       yet run)
+       backpressure (link stalled for more than 32 frame periods), both pass
+       (bench of e60f883)
    * - R3
      - Board 5 falls silent after frame 3 and frames 4 to 20 close by timeout.
        When it sends frame 4 again, a 5-bit compare first holds the word and
@@ -48,7 +48,7 @@ specification, section Verification.
      - Each input checker tracks its board frame and a signed lag. A word behind
        B is late. A board 16 or more frames behind stays dropped until the next
        restart and is not filed into a later frame.
-     - silent (planned, not yet run)
+     - silent, passes (bench of e60f883)
    * - R4
      - A frame of 16 primitives takes 1.43 pages on average. At F = 12 a board
        eleven frames ahead therefore wants about 17 pages out of 16 and runs out
@@ -57,8 +57,8 @@ specification, section Verification.
      - No design change. The specification promises no loss for a skew of up to
        F - 1 frames, keeps ready low while pages are short, and notes that above
        F = 9 the page pool sets the skew.
-     - skew (a board F - 1 frames ahead at 16 primitives a frame, HELD read)
-       (planned, not yet run)
+     - skew (a board F frames of 16 primitives on average ahead, held by the
+       page pool, HELD read), passes (bench of e60f883)
    * - R5
      - A board that sends 300 primitives in one frame uses up its pages and is
        held before its end marker. Only the deadline can then close that frame.
@@ -66,8 +66,8 @@ specification, section Verification.
      - No design change. The specification states that the frame closes by
        deadline and that the rest of that board's words for it are counted and
        dropped as late.
-     - timeout (a board with more than 256 primitives in a frame) (planned, not
-       yet run)
+     - timeout (a board with more than 256 primitives in a frame), passes
+       (bench of e60f883)
    * - R6
      - The latency table gave both partition merge levels an edge each but only
        one edge to the two top merge levels. The first primitive could then
@@ -76,7 +76,7 @@ specification, section Verification.
      - The table now has two edges for the top merge, a two-stage framer that
        pairs primitives, and a packet buffer with a bypass while empty. The
        first primitive word leaves at edge 18, four edges inside the limit.
-     - latency, ``close_latency_cycles`` (planned, not yet run)
+     - latency: ``close_latency_cycles`` 18 (signoff-02, bench)
    * - R7
      - With 20 um2 a cell, the core at 52% is 3,126 um wide, while the row of
        four partitions of 760 um and three 20 um channels needs 3,100 um. With
@@ -87,8 +87,9 @@ specification, section Verification.
        top rows under the partition row for the port buffers, utilization taken
        over the core without the keep-out, and a break-even cell area (1.41 mm2,
        1.33 mm2 with 24 um corridors) checked before the outline is set.
-     - Outline check at the first synthesis and again at RTL freeze, corridor
-       congestion at global routing (planned, not yet run)
+     - Outline check at the first synthesis (synth-01) and on the routed top
+       (checks-01: 51.9%, row of partitions fits), corridor congestion at global
+       routing (route-01: busiest corridor 71 routes on 124 tracks, no overflow)
    * - R8
      - The supply pins of the packet-buffer SRAMs are vertical Metal4 bands.
        TopMetal1 straps run alongside them instead of across, a TopMetal2 mesh
@@ -99,8 +100,8 @@ specification, section Verification.
        rails in the top's rows, and the core's supply pins on the ends of its
        TopMetal2 and TopMetal1 straps. There is no ring because the partition
        row leaves no space for one.
-     - Grid check of the top in the sign-off run (macros and grid) (planned, not
-       yet run)
+     - Grid and macros checks of the top's sign-off run (grid and drop passed
+       alone in route-02)
    * - S1
      - Frame n lacks only board 5. The board's end marker enters its port at
        edge 0, one edge before the timeout expires, but its report arrives at
@@ -112,8 +113,8 @@ specification, section Verification.
      - The count is replaced by the board frame and lag. The close lifts the lag
        to 1, and the board's next open marker returns it to 0, so frame n is the
        only one affected.
-     - timeout (an end marker meeting the deadline, the next frame stored)
-       (planned, not yet run)
+     - timeout (an end marker meeting the deadline, the next frame stored),
+       passes (bench of e60f883)
    * - S2
      - With F = 8 and a dead board, a timer that starts when a frame becomes the
        oldest closes a frame each 44.8 us while new ones come each 6.4 us, and
@@ -124,7 +125,7 @@ specification, section Verification.
      - Each frame gets a deadline at (s + 1) * 256 + TIMEOUT on the effective
        time, and the effective time halts while the window is full or the link
        stalls.
-     - silent (dead board) and backpressure (planned, not yet run)
+     - silent (dead board) and backpressure, both pass (bench of e60f883)
    * - S3
      - At the core, ``tdc_ready`` must be at its port 4.3 ns after the ``clk``
        edge. A partition budget of 3.3 ns lets ready leave up to 4.0 ns after
@@ -135,7 +136,8 @@ specification, section Verification.
      - medium
      - The partition's budget on ``tdc_ready`` grows by the trunk delay to
        4.1 ns, and ready is driven straight from a flop.
-     - Flat timing across both levels (planned, not yet run)
+     - Flat timing across both levels: +0.458 ns setup across the partition
+       edge at the slow corner (checks-01)
    * - S4
      - Under traffic, ``reg_rst_n`` alone falls just ahead of a ``clk`` edge. An
        asynchronous clear in the register domain then changes the timeout value
@@ -148,8 +150,8 @@ specification, section Verification.
        inputs, without an asynchronous clear, so reset asserts and releases on a
        clock edge and changes between domains travel on timed paths. A
        core-domain read in a core reset ends with SLVERR.
-     - resets, and the timing and crossing checks of the sign-off run (planned,
-       not yet run)
+     - resets (passes, bench of e60f883), and the crossing and timing checks,
+       which passed at the partition (signoff-02)
    * - S5
      - If ``reg_clk`` reaches the core 0.2 ns after ``clk``, a path from ``clk``
        to ``reg_clk`` that hold repair left with no slack keeps only 50 ps of
@@ -159,8 +161,8 @@ specification, section Verification.
      - The integration notes limit the skew between the two clock ports to
        100 ps, and the top's constraints widen the uncertainty of the paths
        between ``clk`` and ``reg_clk``, both ways, by that amount.
-     - Timing of the top in the sign-off run with those constraints (planned,
-       not yet run)
+     - Timing of the top in its sign-off run with those constraints; flat
+       timing met hold at +0.073 ns (checks-01)
 
 The first review also examined the sorting and frame order through both merge
 levels, how the page SRAMs keep their two ports apart, the page SRAM's 5.3 ns
