@@ -52,7 +52,7 @@ build/equiv/l0c_quad/equivalent: build/synth/l0c_quad/l0c_quad.v tools/equiv.yam
 
 # The layout adds the scan chains, so the scan outputs come off both designs and scan_en
 # is held low.
-build/equiv/l0c_quad_placed/equivalent: $(QUAD_PLACED_NETLIST) build/synth/l0c_quad/l0c_quad.v tools/equiv.yaml tools/drop_ports.py
+build/equiv/l0c_quad_placed/equivalent: $$(QUAD_PLACED_NETLIST) build/synth/l0c_quad/l0c_quad.v tools/equiv.yaml tools/drop_ports.py
 	rm -rf $(@D)
 	mkdir -p $(@D)/in
 	$(GATESYN) ref --top l0c_quad $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
