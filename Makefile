@@ -4,6 +4,10 @@ QUAD_RTL := $(call json_list,designs/l0c_quad.json,["files"])
 TOP_RTL := $(call json_list,design.json,["files"])
 BENCH_FILES := $(wildcard $(call json_list,design.json,["bench"]["files"]))
 
+# the placed partition's files, which the equivalence rule names as prerequisites
+QUAD_PLACED_DEF = $(l0c_quad_RESULTS)/3_place.def
+QUAD_PLACED_NETLIST = $(l0c_quad_RESULTS)/3_place.odb.v
+
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
@@ -75,8 +79,6 @@ early: $(QUAD_EARLY) build/synth/l0c_top/l0c_top.v $(QUAD_VIEW_FILES) $(QUAD_VIE
 	signoff run signoff/l0c_top.toml --early build/synth/l0c_top/l0c_top.v
 
 # the placed partition, as CI builds it
-QUAD_PLACED_DEF ?= $(l0c_quad_RESULTS)/3_place.def
-QUAD_PLACED_NETLIST ?= $(l0c_quad_RESULTS)/3_place.odb.v
 
 $(l0c_quad_RESULTS)/3_place.odb.v: $(l0c_quad_RESULTS)/3_place.odb
 	$(call orfs,l0c_quad) $(@F)
