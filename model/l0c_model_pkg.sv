@@ -366,6 +366,8 @@ package l0c_model_pkg;
       link_valid_prev = 1'b0;
       link_ready_prev = 1'b0;
       link_data_prev = '0;
+      finished.delete();
+      reads.delete();
       for (int i = 0; i < 64; i++) begin
         tick_history[i] = 1'b0;
         stall_history[i] = 1'b0;

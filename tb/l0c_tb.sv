@@ -104,11 +104,24 @@ module l0c_tb;
   l0c_random noise;
   l0c_frame_maker maker;
 
-  longint cycle = 0;
-  bit started = 1'b0;
-  bit reset_done = 1'b0;
-  int bench_errors = 0;
+  longint cycle;
+  bit reset_done;
+  int bench_errors;
   event sampled;
+
+  // Gate-level runs start every flop from a random value, so a domain's outputs are judged
+  // only once its flops have taken a reset. The synchronizer output falls at the third edge
+  // that samples the raw reset low, the partitions follow two edges later, and the flops
+  // take the reset at the next edge of their clock.
+  localparam int CORE_RESET_EDGES = 4;
+  localparam int QUAD_RESET_EDGES = 6;
+  localparam int REG_RESET_EDGES = 4;
+
+  int core_low_edges;
+  int reg_low_edges;
+  bit core_defined;
+  bit quad_defined;
+  bit reg_defined;
 
   tdc_item_t board_queue[BOARDS][$];
   longint taken_cycle[BOARDS][$];
@@ -117,7 +130,6 @@ module l0c_tb;
   bit flush_request;
   bit core_reset_request;
   bit reg_reset_request;
-  longint reg_reset_from;
   bit start_request;
   bit end_request;
   longint time_base;
@@ -254,20 +266,21 @@ module l0c_tb;
       data_open = 1'b0;
     end
     reg_rst_history = {reg_rst_history[1:0], reg_rst_n};
-    if (!reg_rst_n && cycle > reg_reset_from + 8 && (axil_awready !== 1'b0 || axil_wready !== 1'b0 || axil_arready !== 1'b0))
+    if (!reg_rst_n && reg_low_edges >= REG_RESET_EDGES &&
+        (axil_awready !== 1'b0 || axil_wready !== 1'b0 || axil_arready !== 1'b0))
       bench_error("an AXI4-Lite channel is ready while reg_rst_n is asserted");
   endtask
 
   // sample a quarter cycle before the edge: what the design takes at that edge
   task automatic sample();
-    taken = tdc_valid & tdc_ready;
+    taken = quad_defined ? tdc_valid & tdc_ready : '0;
     accepted_count += $countones(taken);
     for (int b = 0; b < BOARDS; b++) if (taken[b]) taken_cycle[b].push_back(cycle);
     model.begin_cycle(cycle);
     model.resets(rst_n, reg_rst_n);
-    if (reg_clk === 1'b0) axi_monitor();
-    model.ports(tdc_valid, tdc_ready, tdc_data);
-    model.link(link_valid, link_ready, link_data);
+    if (reg_defined && reg_clk === 1'b0) axi_monitor();
+    if (quad_defined) model.ports(tdc_valid, tdc_ready, tdc_data);
+    if (core_defined) model.link(link_valid, link_ready, link_data);
     model.timing(tick40, burst_start, burst_end);
     model.end_cycle();
     if (reset_done) begin
@@ -281,15 +294,37 @@ module l0c_tb;
     ->sampled;
   endtask
 
-  initial begin : cycle_loop
-    wait (started);
+  // the first edge comes before the loop so that a fall of clk at time 0 is not a cycle
+  task automatic cycle_loop();
+    @(posedge clk);
     forever begin
       @(negedge clk);
       drive();
       #(period_ns / 4.0);
       sample();
     end
-  end
+  endtask
+
+  // edges that sampled each raw reset low since it was last high
+  task automatic watch_core_reset();
+    forever begin
+      @(posedge clk);
+      core_low_edges = rst_n ? 0 : core_low_edges + 1;
+      if (core_low_edges >= CORE_RESET_EDGES) core_defined = 1'b1;
+      if (core_low_edges >= QUAD_RESET_EDGES && !quad_defined) begin
+        quad_defined = 1'b1;
+        $asserton;
+      end
+    end
+  endtask
+
+  task automatic watch_register_reset();
+    forever begin
+      @(posedge reg_clk);
+      reg_low_edges = reg_rst_n ? 0 : reg_low_edges + 1;
+      if (reg_low_edges >= REG_RESET_EDGES) reg_defined = 1'b1;
+    end
+  endtask
 
   task automatic stop_run();
     int total;
@@ -1044,12 +1079,11 @@ module l0c_tb;
     if (write_edge != read_edge) bench_error($sformatf("the read and write of 0x%03h were not taken together", addr));
   endtask
 
-  logic [11:0] far_addresses[5] = '{12'h500, 12'h600, 12'h7FC, 12'h800, 12'hFFC};
-  logic [11:0] fixed_addresses[14] = '{ADDR_ID, ADDR_STATUS, ADDR_FRAMES_CLOSED, ADDR_FRAMES_TIMEOUT, ADDR_DUP_DROPPED,
-                                       12'h020, 12'h084, 12'h0C0, 12'h100, 12'h108, 12'h10C, 12'h2C4, 12'h500,
-                                       12'hFFC};
-
   task automatic run_registers();
+    logic [11:0] far_addresses[5] = '{12'h500, 12'h600, 12'h7FC, 12'h800, 12'hFFC};
+    logic [11:0] fixed_addresses[14] = '{ADDR_ID, ADDR_STATUS, ADDR_FRAMES_CLOSED, ADDR_FRAMES_TIMEOUT,
+                                         ADDR_DUP_DROPPED, 12'h020, 12'h084, 12'h0C0, 12'h100, 12'h108, 12'h10C,
+                                         12'h2C4, 12'h500, 12'hFFC};
     tdc_item_t items[$];
     int first;
 
@@ -1226,7 +1260,6 @@ module l0c_tb;
     end
     wait_cycles(6);
     taken_before = accepted_count;
-    reg_reset_from = cycle;
     reg_reset_request = 1'b1;
     wait_cycles(20);
     reg_reset_request = 1'b0;
@@ -1327,7 +1360,9 @@ module l0c_tb;
   endtask
 
   initial begin : main
-    clk = 1'b0;
+    // The partition's assertions would judge its random start state at the first edges,
+    // because its reset pipeline may start at 1. They are switched on once it has acted.
+    $assertoff;
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
     scan_en = 1'b0;
@@ -1349,14 +1384,17 @@ module l0c_tb;
     axil_arvalid = 1'b0;
     axil_rready = 1'b1;
     cycle = 0;
-    started = 1'b0;
     reset_done = 1'b0;
     bench_errors = 0;
+    core_low_edges = 0;
+    reg_low_edges = 0;
+    core_defined = 1'b0;
+    quad_defined = 1'b0;
+    reg_defined = 1'b0;
     taken = '0;
     flush_request = 1'b0;
     core_reset_request = 1'b1;
     reg_reset_request = 1'b1;
-    reg_reset_from = 0;
     start_request = 1'b0;
     end_request = 1'b0;
     time_base = 0;
@@ -1369,9 +1407,15 @@ module l0c_tb;
     address_open = 1'b0;
     data_open = 1'b0;
     end_level = 1'b0;
+    aw_pending.delete();
+    w_pending.delete();
+    strobe_pending.delete();
     for (int b = 0; b < BOARDS; b++) begin
       idle_count[b] = 0;
       board_queue[b].delete();
+      taken_cycle[b].delete();
+      dup_hits[b].delete();
+      dup_keys[b].delete();
     end
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "smoke";
@@ -1383,7 +1427,11 @@ module l0c_tb;
     rng = new(longint'(seed));
     noise = new(longint'(seed) + 1000);
     maker = new(rng);
-    started = 1'b1;
+    fork
+      cycle_loop();
+      watch_core_reset();
+      watch_register_reset();
+    join_none
 
     apply_reset();
     case (test_name)
