@@ -18,4 +18,6 @@ Run                    Level      Stage reached   WNS (ns)  TNS (ns)  Hold (ns) 
 ``route-02``           l0c_top    GDS, F = 12     +0.046    0         +0.282     0         0      292,772
 ``signoff-01``         l0c_quad   sign-off        +1.047    0         +0.272     n/a       0      312,520
 ``checks-01``          both       flat timing     +0.167    0         +0.073     n/a       n/a    n/a
+``route-03``           l0c_quad   GDS, F = 12     +0.955    0         +0.321     0         0      310,059
+``route-03``           l0c_top    GDS, F = 12     +0.375    0         +0.260     0         TOPDRC  290,389
 =====================  =========  ==============  ========  ========  =========  ========  =====  ============

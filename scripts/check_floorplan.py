@@ -10,6 +10,8 @@ CONFIG is the level's config.mk; the LEF files give cell sizes and the partition
 
 ROTATED = {"W", "S", "E", "FW", "FE", "FN"}
 ROW_HEIGHT = 3.78
+# fill, decap and tap cells, which utilization leaves out
+SPACER_CLASSES = ("CORE SPACER", "CORE WELLTAP")
 
 
 class Faults:
@@ -34,8 +36,8 @@ def read_config(path):
 
 
 def read_lefs(paths):
-    """Sizes of every macro, and the pin shapes of blocks."""
-    sizes, pins = {}, {}
+    """Sizes of every macro, the pin shapes of blocks, and the spacer cells."""
+    sizes, pins, spacers = {}, {}, set()
     for path in paths:
         with open(path) as handle:
             text = handle.read()
@@ -44,6 +46,10 @@ def read_lefs(paths):
             size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", body)
             if size:
                 sizes[name] = (float(size.group(1)), float(size.group(2)))
+            head = re.split(r"^\s*PIN\s", body, maxsplit=1, flags=re.M)[0]
+            kind = re.search(r"^\s*CLASS ([^;]*?)\s*;", head, re.M)
+            if kind and " ".join(kind.group(1).split()) in SPACER_CLASSES:
+                spacers.add(name)
             shapes = {}
             for pin in re.finditer(r"PIN (\S+)(.*?)END \1", body, re.S):
                 rect = re.search(r"LAYER (\S+) ;\s+RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)",
@@ -51,7 +57,7 @@ def read_lefs(paths):
                 if rect:
                     shapes[pin.group(1)] = (rect.group(1),) + tuple(float(v) for v in rect.groups()[1:])
             pins[name] = shapes
-    return sizes, pins
+    return sizes, pins, spacers
 
 
 class Def:
@@ -96,7 +102,8 @@ class Def:
         self.nets = {}
         self.net_of = {}
         for match in re.finditer(r"^\s*- (\S+)(.*?);", self.section(text, "NETS"), re.M | re.S):
-            members = re.findall(r"\( (\S+) (\S+) \)", match.group(2))
+            # the wiring of a routed net follows its pins, after the first '+'
+            members = re.findall(r"\( (\S+) (\S+) \)", match.group(2).split(" + ")[0])
             self.nets[match.group(1)] = members
             for member in members:
                 self.net_of[member] = match.group(1)
@@ -113,10 +120,10 @@ def side(pin, die):
     return min(distances, key=distances.get)
 
 
-def cell_area(design, sizes, skip=lambda master: False):
+def cell_area(design, sizes, spacers, skip=lambda master: False):
     area, missing = 0.0, set()
     for master, *_ in design.components.values():
-        if skip(master):
+        if skip(master) or master in spacers:
             continue
         if master not in sizes:
             missing.add(master)
@@ -181,7 +188,7 @@ def scan_chains(design, faults, partition=None):
     seen = set()
 
     def next_link(net, index):
-        # repair buffers and inverter pairs may stand between two links of a chain, beside functional ones
+        # repair buffers, hold delay cells and inverter pairs may stand between two links of a chain
         nets = [net]
         for _ in range(32):
             buffered = []
@@ -197,7 +204,7 @@ def scan_chains(design, faults, partition=None):
                         return "latch", design.net_of.get((component, "Q"))
                     if master == partition and pin == "scan_in[%d]" % index:
                         return "partition", design.net_of.get((component, "scan_out[%d]" % index))
-                    if pin == "A" and re.match(r"sg13g2_(buf|inv)_", master):
+                    if pin == "A" and REPEATER.match(master):
                         buffered.append(design.net_of.get((component, "X")) or
                                         design.net_of.get((component, "Y")))
             nets = buffered
@@ -231,7 +238,7 @@ def scan_chains(design, faults, partition=None):
 
 
 FLOP = re.compile(r"sg13g2_s?df")
-REPEATER = re.compile(r"sg13g2_(buf|inv)_")
+REPEATER = re.compile(r"sg13g2_(buf|inv|dlygate\w*)_")
 OUTPUT_PINS = ("Q", "X", "Y")
 
 
@@ -321,7 +328,7 @@ def check_macros(design, sizes, faults):
                      "%s inside the die, on the 5 nm grid, not rotated (%s)" % (name, orient))
 
 
-def check_quad(settings, design, sizes, faults):
+def check_quad(settings, design, sizes, spacers, faults):
     check_macros(design, sizes, faults)
     srams = sorted(((y, name, orient, x) for name, (master, x, y, orient) in design.components.items()
                     if master.startswith("RM_IHPSG13_2P")))
@@ -353,20 +360,20 @@ def check_quad(settings, design, sizes, faults):
     faults.check(supply_layers == {"TopMetal1"}, "supply pins on TopMetal1 only (%s)" %
                  ", ".join(sorted(supply_layers)))
 
-    area, missing = cell_area(design, sizes, lambda master: master.startswith("RM_"))
+    area, missing = cell_area(design, sizes, spacers, lambda master: master.startswith("RM_"))
     faults.check(not missing, "every cell has a size (%s)" % ", ".join(sorted(missing)))
     core = (design.die[2] - design.die[0]) * (design.die[3] - design.die[1])
     macros = sum(sizes[design.components[s[1]][0]][0] * sizes[design.components[s[1]][0]][1] for s in srams)
     fill = area / (core - macros)
     limit = float(settings["PLACE_DENSITY"])
-    faults.check(fill <= limit, "cells fill %.1f%% of the area beside the SRAMs, at most %.0f%%" %
-                 (100 * fill, 100 * limit))
+    faults.check(fill <= limit, "cells without fill, decap and taps take %.1f%% of the area beside the SRAMs, "
+                 "at most %.0f%%" % (100 * fill, 100 * limit))
     scan_chains(design, faults)
     faults.check(settings.get("MAX_ROUTING_LAYER") == "Metal5" and settings.get("MIN_ROUTING_LAYER") == "Metal2",
                  "signal routing on Metal2 to Metal5")
 
 
-def check_top(settings, design, partition_design, sizes, partition_pins, faults):
+def check_top(settings, design, partition_design, sizes, spacers, partition_pins, faults):
     check_macros(design, sizes, faults)
     width, height = design.die[2] - design.die[0], design.die[3] - design.die[1]
     aspect = float(settings["L0C_ASPECT"])
@@ -447,12 +454,14 @@ def check_top(settings, design, partition_design, sizes, partition_pins, faults)
                      "packet-buffer SRAMs at the north edge, west of the keep-out")
 
     # utilization as the plan defines it: placed cells of both levels and every SRAM, over the core less the keep-out
-    top_area, missing = cell_area(design, sizes, lambda master: master == partition)
-    quad_area, quad_missing = cell_area(partition_design, sizes)
+    top_area, missing = cell_area(design, sizes, spacers, lambda master: master == partition)
+    quad_area, quad_missing = cell_area(partition_design, sizes, spacers)
     faults.check(not missing and not quad_missing, "every cell has a size (%s)" %
                  ", ".join(sorted(missing | quad_missing)))
     used = top_area + len(quads) * quad_area
-    utilization = used / (width * height - side_length ** 2)
+    core_width = max(x + count * step for x, _, count, step in design.rows) - min(row[0] for row in design.rows)
+    core_height = max(row[1] for row in design.rows) + ROW_HEIGHT - min(row[1] for row in design.rows)
+    utilization = used / (core_width * core_height - side_length ** 2)
     limit = float(settings["L0C_UTILIZATION"])
     faults.check(utilization <= limit, "utilization %.1f%% of the core less the keep-out, at most %.0f%%" %
                  (100 * utilization, 100 * limit))
@@ -473,7 +482,7 @@ def follow_buffers(design, start, depth=4):
                 if component == "PIN":
                     continue
                 master = design.components[component][0]
-                if re.match(r"sg13g2_(buf|inv)_", master):
+                if REPEATER.match(master):
                     for other in ("A", "X", "Y"):
                         if other != pin and design.net_of.get((component, other)):
                             following.append(design.net_of[(component, other)])
@@ -492,12 +501,12 @@ def main():
         settings = read_config(config)
         design = Def(sys.argv[3])
         if level == "quad":
-            sizes, _ = read_lefs(sys.argv[4:])
-            check_quad(settings, design, sizes, faults)
+            sizes, _, spacers = read_lefs(sys.argv[4:])
+            check_quad(settings, design, sizes, spacers, faults)
         else:
             partition_design = Def(sys.argv[4])
-            sizes, pins = read_lefs(sys.argv[5:])
-            check_top(settings, design, partition_design, sizes, pins, faults)
+            sizes, pins, spacers = read_lefs(sys.argv[5:])
+            check_top(settings, design, partition_design, sizes, spacers, pins, faults)
     except (OSError, AttributeError, KeyError, ValueError, IndexError) as error:
         faults.check(False, "inputs read and parsed (%s: %s)" % (type(error).__name__, error))
     print("%d faults" % faults.count)

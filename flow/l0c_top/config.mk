@@ -43,7 +43,13 @@ export MAX_ROUTING_LAYER = TopMetal2
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
 export PRE_MACRO_PLACE_TCL = $(FLOW_DIR)/l0c_top/keepout.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/l0c_top/macros.tcl
-export MACRO_PLACE_HALO = 1 3.78
+export MACRO_PLACE_HALO = 2.1 3.78
+export TAPCELL_TCL = $(FLOW_DIR)/scripts/cut_rows.tcl
+# The SRAMs' NWell reaches their sides and 0.23 um past one long edge, and a cell's NWell
+# reaches up to 0.30 um past its sides and 0.39 um past its VDD edge. Rows end 2.1 um beside
+# and 2.42 um above and below each macro, which leaves the 1.8 um of PWell that rule NW.b1
+# asks between the two wells.
+export L0C_ROW_HALO = 2.1 2.42
 export L0C_SRAM_GAP = 20
 export L0C_NORTH_MARGIN = 30
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/l0c_top/pins.tcl

@@ -46,15 +46,19 @@ set partition_grown [expr {$partition_cells * (1 + $::env(L0C_PARTITION_GROWTH))
 set used [expr {$top_grown + $count * ($partition_grown + $partition_srams) + $sram_area}]
 set aspect $::env(L0C_ASPECT)
 
-# core W x H with W = aspect H, less a keep-out square of side H/4
-set height [expr {sqrt($used / $::env(L0C_UTILIZATION) / ($aspect - 1.0 / 16))}]
+# Die W x H with W = aspect H. The core stops a row short of the south and north edges, so that the
+# Metal1 rails of its outer rows end inside the die, and the keep-out square of side H/4 is not
+# counted, which gives (aspect - 1/16) H^2 - 2 aspect row H = used / utilization.
+set quadratic [expr {$aspect - 1.0 / 16}]
+set linear [expr {$aspect * $row_height}]
+set height [expr {($linear + sqrt($linear ** 2 + $quadratic * $used / $::env(L0C_UTILIZATION))) / $quadratic}]
 set bound "utilization"
 
 # the partitions stand in a row under the keep-out, above the south strip of port buffers
 # channels are whole sites, so that every partition pin stays on the top's tracks
 set channel [snap_up $::env(L0C_CHANNEL_WIDTH) $site_width]
 set margin $::env(L0C_EDGE_MARGIN)
-set south [expr {$::env(L0C_SOUTH_STRIP_ROWS) * $row_height}]
+set south [expr {$row_height + $::env(L0C_SOUTH_STRIP_ROWS) * $row_height}]
 set row_width [expr {$count * $partition_width + ($count - 1) * $channel + 2 * $margin}]
 if {$row_width > $aspect * $height} {
   set height [expr {$row_width / $aspect}]
@@ -70,7 +74,7 @@ set width [snap_up [expr {$aspect * $height}] $site_width]
 set keepout [snap_up [expr {$height / 4}] $row_height]
 
 set ::env(DIE_AREA) "0 0 $width $height"
-set ::env(CORE_AREA) "0 0 $width $height"
+set ::env(CORE_AREA) "0 $row_height $width [expr {$height - $row_height}]"
 
 # the macro, pin and keep-out steps read the plan from the database
 set row_x [expr {round(($width - $row_width + 2 * $margin) / 2 / $site_width) * $site_width}]
@@ -79,7 +83,7 @@ foreach {name value} [list partition_x $row_x partition_y $south channel $channe
   odb::dbDoubleProperty_create $block l0c_$name $value
 }
 
-set core_less_keepout [expr {$width * $height - $keepout * $keepout}]
+set core_less_keepout [expr {$width * ($height - 2 * $row_height) - $keepout * $keepout}]
 puts [format "outline: top cells %.0f um2, scan %.0f um2, grown %.0f um2" $cell_area $scan_growth $top_grown]
 puts [format "outline: %d partitions of %.0f um2 placed cells and %.0f um2 SRAM, %.0f um2 top SRAM" \
         $count $partition_cells $partition_srams $sram_area]
