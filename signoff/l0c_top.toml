@@ -238,10 +238,10 @@ modes = ["func"]
 reason = "raw resets from outside the core, each sampled on D by the three-flop synchronizer of its own clock"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_quad0/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the layout flow swaps in scan flops and stitches the chains; the RTL only declares the scan ports and chains the partitions' ports"
+reason = "the layout flow swaps in scan flops and stitches the chains, so u_quad0's scan_in now comes from the end of the top's own segment; with scan_en held at 0 that pin reaches only the unselected scan input of the partition's first flops, so it is held alike in both netlists; the RTL only declares the scan ports and chains the partitions' ports"
 
 [[allow]]
 what = "latch"
