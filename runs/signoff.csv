@@ -14,3 +14,19 @@ l0c_quad,setup_slack_ns,0.783886
 l0c_quad,synth_cells,14006
 l0c_quad,timed_endpoints,17780
 l0c_quad,wire_length_um,957251
+l0c_top,bench_close_latency_cycles,18
+l0c_top,bench_cycles,14668
+l0c_top,bench_primitives_per_kcycle,999
+l0c_top,cell_area_um2,290389
+l0c_top,core_area_um2,6.57805e+06
+l0c_top,die_area_um2,6.60184e+06
+l0c_top,excepted_endpoints,8
+l0c_top,exceptions,8
+l0c_top,hold_slack_ns,0.063236
+l0c_top,max_delays_ns,3
+l0c_top,period_ns,7.5
+l0c_top,power_mw,108.662
+l0c_top,setup_slack_ns,0.3734
+l0c_top,synth_cells,12528
+l0c_top,timed_endpoints,12530
+l0c_top,wire_length_um,1.29389e+06
