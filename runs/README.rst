@@ -19,5 +19,8 @@ Run                    Level      Stage reached   WNS (ns)  TNS (ns)  Hold (ns) 
 ``signoff-01``         l0c_quad   sign-off        +1.047    0         +0.272     n/a       0      312,520
 ``checks-01``          both       flat timing     +0.167    0         +0.073     n/a       n/a    n/a
 ``route-03``           l0c_quad   GDS, F = 12     +0.955    0         +0.321     0         0      310,059
-``route-03``           l0c_top    GDS, F = 12     +0.375    0         +0.260     0         TOPDRC  290,389
+``route-03``           l0c_top    GDS, F = 12     +0.375    0         +0.260     0         0      290,389
+``signoff-03``         l0c_quad   sign-off PASS   +0.784    0         +0.093     n/a       0      310,059
+``signoff-04``         l0c_top    sign-off PASS   +0.373    0         +0.063     n/a       0      290,389
+``checks-02``          both       flat timing     +0.277    0         +0.063     n/a       n/a    n/a
 =====================  =========  ==============  ========  ========  =========  ========  =====  ============
