@@ -117,8 +117,11 @@ $(TOP_VIEWS)/l0c_top.sdc: $(l0c_top_RESULTS)/6_final.odb
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $(l0c_top_RESULTS)/6_final.sdc > $@
 
-$(TOP_VIEWS)/l0c_top_%.lib: $(TOP_VIEWS)/l0c_top.sdc $(FLOW_DIR)/scripts/views.tcl
+# the layout runs at the slow and fast corners only, so the typical view is given the
+# partition's typical view here
+$(TOP_VIEWS)/l0c_top_%.lib: $(TOP_VIEWS)/l0c_top.sdc $(FLOW_DIR)/scripts/views.tcl $(QUAD_VIEW_FILES)
 	$(call orfs,l0c_top) CORNERS=$* VIEW_SDC=$< VIEW_DIR=$(TOP_VIEWS) VIEW_SOURCE=6_final \
+	  ADDITIONAL_TYP_LIBS="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib $(QUAD_VIEWS)/l0c_quad_typ.lib" \
 	  RUN_SCRIPT=$(FLOW_DIR)/scripts/views.tcl RUN_LOG_NAME_STEM=views_$* run
 
 $(TOP_VIEWS)/l0c_top.lef: $(TOP_VIEWS)/l0c_top_slow.lib
