@@ -493,8 +493,15 @@ The SRAMs take 1,726,627 um2: sixteen 702.83 x 136.97 um two-port macros
 each). The estimate for the cells is 76,000 at about 20 um2, or 1.52 mm2 as
 placed. Cells and SRAMs together take 3.247 mm2. At 52% utilization the usable
 area is 6.244 mm2, which gives H = 2,084 um, W = 3,126 um and a keep-out square
-of 521 um. These figures are estimates. The outline is set at RTL freeze, from
-the cell area measured on the routed design.
+of 521 um. These figures were the plan's estimates.
+
+The outline is fixed at RTL freeze from the routed layouts (run record route-03).
+The cells of both levels take 1.531 mm2 (87,253 cells: 4 x 17,439 in the
+partitions and 17,497 at the top, with scan, clock trees and repair), so cells
+and SRAMs take 3.257 mm2. The die is 3,146.88 x 2,097.90 um (6.602 mm2), with a
+keep-out square of 524.5 um, and the utilization is 51.7%. The core stops one
+row short of the south and north edges so that the Metal1 rails stay inside the
+die, which is why the die is slightly larger than 52% alone would give.
 
 
 Partition row
@@ -514,7 +521,10 @@ The row fits while W >= 3,073 um. That needs H >= 2,049 um, a usable area of
 corridors at their smallest width of 24 um the row is 3,033 um and the
 break-even falls to 1.33 mm2. The break-even is checked against the cell area at
 the first synthesis and again before the outline is fixed. If the measured area
-is lower, the floorplan is worked out again before the outline is set.
+is lower, the floorplan is worked out again before the outline is set. The
+measured 1.531 mm2 lies above the break-even. Each routed partition is
+762.24 x 1,417.50 um with corridors of about 29.7 um, so the row is 3,079 um
+and leaves 68 um of the die's width free.
 
 
 Partition
