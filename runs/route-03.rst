@@ -10,7 +10,7 @@ the new top.
 Rows beside the SRAMs
 ---------------------
 
-The first whole sign-off run of the partition failed one rule of the kit's deck::
+The first whole sign-off run of the partition (``signoff-02``) failed one rule of the kit's deck::
 
   FAIL  drc          3 of 4 items passed, 1102 s
           fail rule/NW.b1: 76 of '5.1.NW.b1 : Min. PWell width between NWell regions
@@ -45,8 +45,8 @@ Top packet buffer, west and east       2.34 and 2.30        2.34 and 2.30
 Least PWell between wells, partition   1.76                 1.91
 =====================================  ===================  ===================
 
-Rails of the top
-----------------
+Metal1 rails of the top
+-----------------------
 
 The top's core was its die, so the Metal1 rails of the first and last rows reached 0.22 um past
 the south and north edges, as the partition's had before ``route-01``. The global route of
@@ -107,7 +107,7 @@ Antenna faults                     0            0            0                  
 Busiest corridor, routes/tracks    71 / 124     81 / 124     n/a                n/a
 Tightest gcell at global route     88%          116%         104%               115%
 ``GRT-0041`` warnings              0            0            1,001              0
-Sign-off DRC markers               76           0            not run            see below
+Sign-off DRC markers               76           0            not run            0 (main rules)
 =================================  ===========  ===========  =================  =================
 
 The placements differ from the earlier ones throughout, since global placement answers even
@@ -127,25 +127,38 @@ partition GDS::
 
 The wells report of that run holds no marker.
 
-``signoff run signoff/l0c_top.toml --only drc,layout --out build/signoff-top-dl``, on the new
-top GDS with the partitions merged::
+``signoff run signoff/l0c_top.toml --only drc,layout --out build/signoff-top-dl`` was run twice
+on the new top GDS, with the partitions merged. The first run had the kit's extra rules as well.
+Its layout checks passed, but after 71 minutes four of the six extra rule decks had not
+finished, and the run was stopped without a verdict. The second run had the main rules alone
+(``[decks] extra_rules = false``, as a release of over 10,000 cells is judged) and took 13
+minutes::
 
-  PASS  placement    3 of 3 items passed, 38 s
-  PASS  antenna      1 of 1 items passed, 45 s
-  PASS  grid         7 of 7 items passed, 82 s
-  PASS  macros       11 of 11 items passed, 102 s
-  PASS  power        4 of 4 items passed, 137 s
-          note: the power of l0c_quad is only what Liberty and power.macro_mw state, if anything,
-          so power and IR drop are estimates
-  PASS  routing      6 of 6 items passed, 222 s
-  PASS  ir           2 of 2 items passed, 239 s
+  PASS  placement    3 of 3 items passed, 31 s
+  PASS  antenna      1 of 1 items passed, 41 s
+  PASS  grid         7 of 7 items passed, 46 s
+  PASS  macros       11 of 11 items passed, 85 s
+  PASS  power        4 of 4 items passed, 109 s
+          note: each l0c_quad counts with the 20.74 mW of its own run
+  PASS  routing      6 of 6 items passed, 248 s
+  PASS  ir           2 of 2 items passed, 255 s
+  PASS  drc          3 of 3 items passed, 758 s
+          note: black boxes, not checked inside: l0c_quad (passed in build/signoff/l0c_quad/report.json)
+          note: the kit's extra rules were not run: decks.extra_rules is false in a design of
+          over 10,000 cells
+
+The partitions are black boxes to this DRC, on the strength of the whole run of the partition
+on the same GDS (``signoff-03``), which ran the main and extra rules. The top's static drop is
+0.668% at 108.7 mW. Whole sign-off runs of both levels on these layouts passed every check
+(``signoff-03`` and ``signoff-04``).
 
 Own checks
 ----------
 
 ``make own-checks`` was run on 4 threads on the final layouts of this run, with its work folder
-under ``build/flow``. Nine of its ten checks passed, and ``check-ir-share`` failed, as in
-``checks-01``, because no whole sign-off run of either level has measured the drop yet::
+under ``build/flow``. The first run passed nine of its ten checks, and ``check-ir-share`` failed,
+as in ``checks-01``, because no whole sign-off run had measured the drop yet. Once
+``signoff-03`` and ``signoff-04`` had, the second run passed all ten::
 
   func   slow   extracted      0.277     0.281     1.057     0.480
   func   fast   extracted      2.471     0.063     3.123     0.128
@@ -153,7 +166,8 @@ under ``build/flow``. Nine of its ten checks passed, and ``check-ir-share`` fail
   ok    the chains hold all 13996 scan flops
   exit 0, RESET X PASS
   ok    utilization 51.7% of the core less the keep-out, at most 52%
-  FAIL  inputs read and parsed (ValueError: build/signoff/l0c_quad/report.json has no ir check)
+  ok    VDD drop 0.639% (l0c_quad 0.077% + l0c_top 0.561%), at most 3.0%
+  ok    VSS drop 0.731% (l0c_quad 0.063% + l0c_top 0.668%), at most 3.0%
 
 The first two lines give the worst setup and hold slack over all paths and across the partition
 edge. Flat setup at the slow corner is +0.277 ns (``link_ready`` to the packet buffer's hold
@@ -168,8 +182,8 @@ DEFs by ``make pictures``.
 Not checked
 -----------
 
-Only the DRC of the partition was run at sign-off, so its LVS, timing and other checks were not
-run again on this layout. The top's drop counts the partitions with no power, as in
-``route-02``. The routed top still fails the floorplan check's keep-out blockage items, since
-its final DEF has no layer blockages. The antenna diodes at the partitions' edges were not
-judged by any check.
+The kit's extra DRC rules were not run on the whole top, only on the partition. Density was
+not checked at either level. The routed top still fails the floorplan check's keep-out
+blockage items, since its final DEF has no layer blockages. The antenna diodes at the
+partitions' edges were not judged by any check, and the skew across the partition edge has
+25 ps left.
