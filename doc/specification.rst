@@ -530,7 +530,12 @@ and leaves 68 um of the die's width free.
 Partition
 ---------
 
-No SRAM is rotated, because Metal2 and Metal4 run vertically in the kit. The
+No SRAM is rotated, because Metal2 and Metal4 run vertically in the kit. Rows
+stop 2.1 um beside each SRAM and 2.42 um above and below it at both levels: the
+SRAM's NWell reaches its edges, a cell's NWell reaches up to 0.30 um past its
+own, and the kit wants 1.8 um of PWell between NWells of different nets. The
+core of each level stops one row short of the south and north die edges, so the
+Metal1 rails stay inside the die. The
 macros' pins sit on one long edge (south in R0). From south to north the
 partition contains:
 
