@@ -23,4 +23,5 @@ Run                    Level      Stage reached   WNS (ns)  TNS (ns)  Hold (ns) 
 ``signoff-03``         l0c_quad   sign-off PASS   +0.784    0         +0.093     n/a       0      310,059
 ``signoff-04``         l0c_top    sign-off PASS   +0.373    0         +0.063     n/a       0      290,389
 ``checks-02``          both       flat timing     +0.277    0         +0.063     n/a       n/a    n/a
+``signoff-05``         both       make signoff    +0.373    0         +0.063     n/a       0      n/a
 =====================  =========  ==============  ========  ========  =========  ========  =====  ============
