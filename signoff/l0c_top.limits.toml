@@ -81,3 +81,19 @@ min = 990
 [[goal]]
 figure = "bench_max_close_latency_cycles"
 max = 22
+
+# outline fixed at RTL freeze: 3:2 at 52% utilization of the core less the keep-out
+[[goal]]
+figure = "die_area_um2"
+min = 6600000
+max = 6603000
+
+[[goal]]
+figure = "die_width_um"
+min = 3146.5
+max = 3147.5
+
+[[goal]]
+figure = "die_height_um"
+min = 2097.5
+max = 2098.5
