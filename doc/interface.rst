@@ -446,6 +446,33 @@ HELD of the board counts every cycle in which ``tdc_valid`` is high and
 ``tdc_ready`` is low.
 
 
+Parity check
+------------
+
+The ECO design (the frozen design with the parity change, built from ``eco/``)
+takes bit 6 of every TDC word, the top bit of the width, as odd parity over the
+word. A word is good when its 32 bits hold an odd number of ones. The frozen
+design takes every word whatever its bit 6, and reads 0 at 0x10C + 0x40b.
+
+The check is made on the word as the port takes it, for data words and markers
+alike. A bad word completes its transfer (``tdc_valid`` and ``tdc_ready`` high)
+and is dropped before the input register, so it never holds the port and never
+lowers ``tdc_ready``. It opens, fills and closes nothing, leaves the board's
+frame number and lag unchanged, and is counted in PARITY of the board only, not
+in LATE or STORED. HELD is unchanged, since it counts cycles with ``tdc_valid``
+high and ``tdc_ready`` low whatever the word.
+
+A dropped open marker has no other effect. The board's primitives of that frame
+are still stored, because a word's frame comes from its own coarse time, and
+the lag is brought back by the board's next good marker. A dropped end marker is
+a marker that never came: the frame can no longer close on all sixteen end
+markers, closes at its deadline with the board marked missing, and MISSED and
+the lag of the board count it.
+
+Good words pass unchanged, so the width field of a primitive on the link still
+holds the parity bit as the board sent it, and the trailer's CRC covers it.
+
+
 Link port
 =========
 
@@ -643,10 +670,11 @@ keep their value. With ``axil_rready`` high, a read completes within 16
      - Cycles with ``tdc_valid[b]`` high and ``tdc_ready[b]`` low, 32-bit
        wrapping
    * - 0x10C + 0x40b
-     -
+     - PARITY[b]
      - RO
      - 0
-     - Reserved for a parity-error counter, reads 0
+     - Words of board b dropped for bad parity, markers included, 16-bit
+       saturating. ECO design only; the frozen design reads 0.
    * - 0x110 + 0x40b to 0x13C + 0x40b
      -
      - RO
@@ -664,7 +692,7 @@ reset the copy reads 0 and bit 17 reads 1, and the read ends with OKAY. Reads at
 a read there that finds the core domain in reset ends with SLVERR and data 0.
 
 Writing 1 to CTRL bit 1 clears FRAMES_CLOSED, FRAMES_TIMEOUT, DUP_DROPPED and
-all MISSED, STORED, LATE and HELD counters. A count in the same cycle as the
+all MISSED, STORED, LATE, HELD and PARITY counters. A count in the same cycle as the
 clear is lost. A read taken after the write response of the clear returns a
 count that started at the clear.
 
@@ -828,6 +856,11 @@ Requests that meet
      - They do not meet on one address, because a page is written only while its
        frame is open and read only after the frame has closed, and it returns to
        the free list only after it has been read.
+   * - A bad word whose frame is late (ECO design)
+     - It counts in PARITY only.
+   * - A bad word and a burst start (ECO design)
+     - The word is dropped and counted in PARITY. A burst start clears no
+       counter.
    * - A burst start and a burst end in the same cycle
      - The start is taken and the end is ignored.
    * - End-marker reports of several boards in the same cycle
