@@ -105,6 +105,31 @@ feed points belongs to the chip's budget. The power figure will come from the
 sign-off power check with the activity of the workload run.
 
 
+Fill
+====
+
+The core is handed off without metal or active fill. Its rows are filled with
+the kit's plain filler cells (no decap cells), so the standard-cell area has no
+gaps, but no Activ, GatPoly or metal fill shapes are drawn on any layer. The
+chip fills the whole die in one pass, core included. The kit's fill script works
+only inside a seal ring, and the density rules are judged in windows that cross
+the core's edge, so fill that is drawn at the chip level, where the seal ring
+and the neighbouring layout are known, is the only fill that can be checked
+against those rules. The core's sign-off therefore does not run the density
+rules.
+
+The chip's fill must keep clear of these areas:
+
+* the SRAM macros (sixteen in the partitions and two at the top), which are the
+  kit's complete layouts,
+* the keep-out square, which belongs to the monitor.
+
+Everywhere else fill may be placed on every layer up to TopMetal2. The core's
+timing was signed off with parasitics extracted without fill, so the coupling
+capacitance that fill adds is not in its slack. The chip should extract the
+filled layout for its own timing run.
+
+
 Scan and test
 =============
 

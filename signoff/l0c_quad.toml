@@ -54,3 +54,8 @@ output_pct = [0.0, 40.0]
 name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 20.0
+
+# The core is handed off without fill and the chip fills the whole die, as the integration
+# notes give under Fill, so the density rules are run on the chip and not here.
+[decks]
+density = false

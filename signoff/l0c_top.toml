@@ -274,3 +274,6 @@ reason = "no writable register holds a bit above 15 (CTRL, TIMEOUT and DUP_CFG),
 # cells is. The partition's runs keep the extra rules.
 [decks]
 extra_rules = false
+# The core is handed off without fill and the chip fills the whole die, as the integration
+# notes give under Fill, so the density rules are run on the chip and not here.
+density = false
