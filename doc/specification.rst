@@ -345,6 +345,109 @@ closest there to the estimates of 16,000 cells for the partition and 12,000 for
 the top (76,000 as placed). The counts stand in the run record synth-01.
 
 
+Placed size
+-----------
+
+The estimates counted the synthesized logic and registers but not what the
+layout adds. The planned size is therefore the placed count of the routed
+layouts of run route-03, taken in run size-01: 17,439 cells in the partition
+and 17,497 at the top, or 87,253 in the core with four partitions. Fill cells,
+the SRAMs and the placed partitions are not counted as cells.
+
+Synthesis at F = 12 gives 14,006 cells in the partition and 12,528 at the top.
+The scan swap exchanges flops for their scan twins one for one, so the 2,894
+and 2,434 registers keep their count. The layout removes the buffers of
+synthesis and some of its inverters (772 and 876 cells) and then adds the clock
+trees, the repair buffers, the hold delay cells, the port buffers, the tie cells
+and the antenna diodes. The repair buffers add the most (2,263 and 2,187). Each
+tied pin gets a tie cell of its own, and 1,016 of the partition's 1,017 tie
+cells hold inputs of its SRAMs, BIST inputs above all. At the top the 1,129
+diodes at the partitions' pins and the 544 buffers of the TDC ports add 1,673
+cells. Repair also rebuilds a few gates under new names (logic remapped by
+repair).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Kind
+     - Partition
+     - Top
+     - Core, 4 x partition + top
+   * - Logic from synthesis
+     - 10,284
+     - 8,923
+     - 50,059
+   * - Logic remapped by repair
+     - 43
+     - 286
+     - 458
+   * - Registers, plain
+     - 1
+     - 10
+     - 14
+   * - Registers, scan
+     - 2,893
+     - 2,424
+     - 13,996
+   * - Lockup latches
+     - 0
+     - 1
+     - 1
+   * - Clock gates
+     - 6
+     - 26
+     - 50
+   * - Clock tree buffers and inverters
+     - 600
+     - 728
+     - 3,128
+   * - Clock delay cells (``reg_clk``)
+     - 0
+     - 4
+     - 4
+   * - Repair buffers and inverters
+     - 2,263
+     - 2,187
+     - 11,239
+   * - Hold delay cells
+     - 29
+     - 344
+     - 460
+   * - Port buffers, TDC ports
+     - 136
+     - 544
+     - 1,088
+   * - Port buffers, other ports
+     - 108
+     - 166
+     - 598
+   * - Scan chain port buffers
+     - 16
+     - 8
+     - 72
+   * - Tie cells
+     - 1,017
+     - 714
+     - 4,782
+   * - Antenna diodes, partition pins
+     - 0
+     - 1,129
+     - 1,129
+   * - Antenna diodes, repair
+     - 43
+     - 3
+     - 175
+   * - Placed cells
+     - 17,439
+     - 17,497
+     - 87,253
+   * - SRAMs
+     - 4
+     - 2
+     - 18
+
+
 Clocks, resets and modes
 ========================
 

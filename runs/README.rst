@@ -24,4 +24,5 @@ Run                    Level      Stage reached   WNS (ns)  TNS (ns)  Hold (ns) 
 ``signoff-04``         l0c_top    sign-off PASS   +0.373    0         +0.063     n/a       0      290,389
 ``checks-02``          both       flat timing     +0.277    0         +0.063     n/a       n/a    n/a
 ``signoff-05``         both       make signoff    +0.373    0         +0.063     n/a       0      n/a
+``size-01``            both       cells by kind   n/a       n/a       n/a        n/a       n/a    n/a
 =====================  =========  ==============  ========  ========  =========  ========  =====  ============

@@ -166,6 +166,24 @@ check-pins: $(CHECKS_TOP_COPY)
 check-partition-layers: $(CHECKS_LEF_COPY)
 	$(CHECKS_PYTHON) scripts/check_targets.py layers $(CHECKS_LEF_COPY)
 
+# placed cells of each level by kind, against the synthesized netlists
+CELL_KINDS := $(CHECKS_PYTHON) scripts/cell_kinds.py
+CELL_KINDS_QUAD_NETLIST ?= build/synth/l0c_quad/l0c_quad.v
+CELL_KINDS_TOP_NETLIST ?= build/synth/l0c_top/l0c_top.v
+cell-kinds: $(CHECKS_QUAD_COPY) $(CHECKS_TOP_COPY) $(CHECKS_LEF_COPY)
+	$(CELL_KINDS) --level l0c_quad $(CHECKS_QUAD_COPY) $(CELL_KINDS_QUAD_NETLIST) \
+	  --level l0c_top $(CHECKS_TOP_COPY) $(CELL_KINDS_TOP_NETLIST) $(CHECKS_LEFS) $(CHECKS_LEF_COPY)
+
+# the small case passes, and fails with an instance of no kind and with a component missing
+CELL_KINDS_CASE := tests/cases/cell_kinds_partition
+cell-kinds-fails:
+	$(CELL_KINDS) --level case $(CELL_KINDS_CASE).def $(CELL_KINDS_CASE).v $(CHECKS_LEFS)
+	@mkdir -p $(CHECKS_DIR)/cases
+	sed 's/rebuffer7/spare7/' $(CELL_KINDS_CASE).def > $(CHECKS_DIR)/cases/cell_kinds_unknown.def
+	! $(CELL_KINDS) --level case $(CHECKS_DIR)/cases/cell_kinds_unknown.def $(CELL_KINDS_CASE).v $(CHECKS_LEFS)
+	sed 's/^COMPONENTS 9 ;/COMPONENTS 10 ;/' $(CELL_KINDS_CASE).def > $(CHECKS_DIR)/cases/cell_kinds_short.def
+	! $(CELL_KINDS) --level case $(CHECKS_DIR)/cases/cell_kinds_short.def $(CELL_KINDS_CASE).v $(CHECKS_LEFS)
+
 # drop of both levels from their sign-off reports, which a whole run writes
 CHECKS_SIGNOFF_REPORTS ?= build/signoff/l0c_quad/report.json build/signoff/l0c_top/report.json
 check-ir-share:
@@ -204,10 +222,11 @@ own-checks: checks-layouts
 	@$(call run_each,$(OWN_CHECKS),own checks failed,CHECKS_KEEP_LAYOUTS=1)
 
 # each check seen to fail on its bad input
-OWN_CHECKS_FAIL := flat-timing-fails clock-skew-fails scan-flush-fails reset-x-fails utilization-fails targets-fails
+OWN_CHECKS_FAIL := flat-timing-fails clock-skew-fails scan-flush-fails reset-x-fails utilization-fails targets-fails \
+  cell-kinds-fails
 own-checks-fail:
 	@$(call run_each,$(OWN_CHECKS_FAIL),checks that passed a bad input)
 
 .PHONY: own-checks own-checks-fail checks-layouts check-flat-timing check-clock-skew check-scan-flush check-utilization \
   check-channels check-keepout check-pins check-partition-layers check-ir-share check-eco-share \
-  flat-timing-fails clock-skew-fails scan-flush-fails utilization-fails targets-fails
+  flat-timing-fails clock-skew-fails scan-flush-fails utilization-fails targets-fails cell-kinds cell-kinds-fails
