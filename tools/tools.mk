@@ -4,6 +4,11 @@ GATESYN := gatesyn
 EQCHECK := eqcheck
 export OPENROAD_EXE := /usr/local/bin/laypnr
 
+# the router's own clock tree options, which the levels' CTS_ARGS add to OpenROAD's: no skew spent
+# on data paths at either level, and the partition's tree held to a skew of 0.1 ns
+export L0C_QUAD_TREE_OPTIONS := -useful_skew 0 -may_skew 0 -max_skew 0.1
+export L0C_TOP_TREE_OPTIONS := -useful_skew 0 -may_skew 0
+
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 comma := ,
