@@ -34,6 +34,30 @@ hold. The paths between the two clocks inside the core do not appear in its
 Liberty view, so chip timing cannot check them, and the bound must be met by the
 chip's clock distribution.
 
+The clock reaches the core's registers some time after its ports, and the
+chip's clock tree must allow for this insertion delay. The table gives the mean
+arrival at the registers, with the core's own extraction (run ``clock-01``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Registers
+     - Slow corner
+     - Fast corner
+   * - ``clk``
+     - top level
+     - 1.98 ns
+     - 0.82 ns
+   * - ``clk``
+     - partitions
+     - 1.89 to 1.91 ns
+     - 0.85 to 0.87 ns
+   * - ``reg_clk``
+     - top level
+     - 1.87 ns
+     - 0.80 ns
+
 In scan shift both ports carry the 25 MHz scan clock. ``tick40`` is a data input
 synchronous to ``clk``, not a clock.
 

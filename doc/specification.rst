@@ -770,16 +770,32 @@ between them. The partition may lose 1.0% from its TopMetal1 pins, and the top
 Clock trees
 ===========
 
-Inside the partition, a tree from the clock pin drives all registers and the
-SRAM clock pins, with no buffer driving more than eight loads (the kit's fanout
-limit). Four buffer levels reach up to 4,096 sinks. At the top, ``clk`` comes in
-on the west edge and runs east along the band as a trunk, which drives the clock
-pins of the four partitions and the leaf trees of the top. The top's leaves get
-extra delay equal to the insertion delay inside a partition, read from the
-partition's timing views, so that both levels clock at the same moment. The
-``reg_clk`` tree matches the ``clk`` tree. Flat timing across both levels judges
-the skew between registers that exchange data, which must stay within 300 ps,
-and the hold at the TDC inputs, where the trunk delay works against it.
+Inside the partition, a balanced tree from the clock pin drives all registers,
+with no buffer driving more than eight loads (the kit's fanout limit) and no
+cluster of sinks wider than 100 um, so that no leaf net has to route round an
+SRAM. The tree spends no skew on data paths and is built to a skew limit of
+0.1 ns. Its trunk runs on Metal4 and Metal5 from the clock pin in the middle of
+the north edge to corners up to 1.8 mm away. About 2,900 sinks take two levels
+of ``buf_4`` under five trunk levels. The SRAMs' clock pins are left out of the
+balanced tree and get a buffer of their own beside them. It is fed from the
+tree net within 600 um whose arrival at the slow corner lies nearest to 0.8 ns
+before the registers' mean, which gave a lead of 0.5 to 0.7 ns in run
+``clock-01``. The lead holds the SRAMs' data inputs, which would otherwise need
+hold buffers, and takes setup slack from their write paths, which have it to
+spare.
+
+At the top, ``clk`` comes in on the west edge. The trunk runs on Metal4 to
+TopMetal2 and reaches the clock pins of the four partitions first. The top's
+own registers get extra delay equal to the insertion delay inside a partition,
+read from the partition's timing views, so that both levels clock at the same
+moment. The ``reg_clk`` tree is brought level with the ``clk`` tree by delay
+cells at its port. Flat timing across both levels judges the skew between
+registers that exchange data, which must stay within 300 ps, and the hold at
+the TDC inputs, where the trunk delay works against it.
+
+With these trees the clock reaches the registers of both levels about 1.9 ns
+after the core's port at the slow corner and 0.85 ns at the fast corner, of
+which 1.2 and 0.53 ns lie inside the partition (run ``clock-01``).
 
 
 Verification

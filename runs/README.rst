@@ -25,4 +25,7 @@ Run                    Level      Stage reached   WNS (ns)  TNS (ns)  Hold (ns) 
 ``checks-02``          both       flat timing     +0.277    0         +0.063     n/a       n/a    n/a
 ``signoff-05``         both       make signoff    +0.373    0         +0.063     n/a       0      n/a
 ``size-01``            both       cells by kind   n/a       n/a       n/a        n/a       n/a    n/a
+``clock-01``           l0c_quad   GDS, F = 12     +1.238    0         +0.150     0         0      313,104
+``clock-01``           l0c_top    GDS, F = 12     +0.500    0         +0.302     0         0      288,629
+``clock-01``           both       flat timing     +0.488    0         +0.062     n/a       n/a    n/a
 =====================  =========  ==============  ========  ========  =========  ========  =====  ============

@@ -56,12 +56,26 @@ export L0C_LOCKUP_LATCH = sg13g2_dllrq_1
 export L0C_TIE_HIGH = sg13g2_tiehi L_HI
 
 # clock tree
-# The kit's fanout limit of 8 binds the tree as well. Timing is repaired after the SDC is read
-# again on the built tree, so that the port budgets count from its mean arrival.
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# The tree spends no skew on data paths, which keeps it shallow (the router's options for this
+# are in the tools' make include), and its trunk nets run on Metal4 and Metal5. The kit's fanout
+# limit of 8 binds the tree as well. The SRAMs' clock pins are left out of the tree and then
+# tapped from it ahead of the registers, since their inputs would otherwise need hold buffers.
+# Timing is repaired after the SDC is read again on the built tree, so that the port budgets
+# count from its mean arrival.
+$(if $(L0C_QUAD_TREE_OPTIONS),,$(error L0C_QUAD_TREE_OPTIONS is unset; include tools/tools.mk first))
+export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 100 $(L0C_QUAD_TREE_OPTIONS) \
+  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/clock_setup.tcl
+export L0C_CLOCK_LAYERS = Metal4-Metal5
+export L0C_EARLY_CLOCK_MASTERS = $(SRAM_2P)
+export L0C_EARLY_CLOCK_PORT = clk
+export L0C_EARLY_CLOCK_LEAD = 0.8
+export L0C_EARLY_CLOCK_REACH = 600
+export L0C_EARLY_CLOCK_CELL = sg13g2_buf_8
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_repair.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/early_clocks.tcl
+export L0C_ARRIVALS_TCL = $(FLOW_DIR)/scripts/arrivals.tcl
+export L0C_CTS_REPAIR_TCL = $(FLOW_DIR)/scripts/cts_repair.tcl
 export L0C_SDC_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.1
 

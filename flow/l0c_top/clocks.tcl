@@ -1,22 +1,6 @@
 # reg_clk balanced to clk, then the repair that follows every tree
 
-# mean arrival of the rising edge at a clock's own registers, at one corner
-proc mean_arrival {clock scene} {
-  set total 0.0
-  set count 0
-  foreach pin [all_registers -clock $clock -rise_clock $clock -clock_pins] {
-    if {[get_property [$pin instance] is_macro]} continue
-    with_output_to_variable text {report_arrival -scene $scene -digits 4 $pin}
-    if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
-      set total [expr {$total + ($early + $late) / 2}]
-      incr count
-    }
-  }
-  if {$count == 0} {
-    utl::error FLW 940 "no register of $clock has a clock arrival"
-  }
-  return [expr {$total / $count}]
-}
+source $::env(L0C_ARRIVALS_TCL)
 
 # The partitions' insertion delay makes the clk tree far longer than the reg_clk tree, which the
 # tree builder sizes on its own. Delay cells at the reg_clk port bring its registers level with the

@@ -30,9 +30,11 @@ export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/l0c_top/outline.tcl
 export L0C_UTILIZATION = 0.52
 export L0C_ASPECT = 1.5
 export L0C_CELL_GROWTH = 0.20
-# the partition's area is that of its routed layout, tree and repairs included
+# The partition's area is that of its routed layout in route-03 (placed cells, then SRAMs), from
+# which the outline was fixed at RTL freeze, so that later layouts of the partition leave the
+# outline as it is.
 export L0C_PARTITION_GROWTH = 0.0
-export L0C_PARTITION_AREAS = $(shell cat $(QUAD_VIEWS)/l0c_quad.area 2>/dev/null)
+export L0C_PARTITION_AREAS = 310059.2 385066.5
 export L0C_CHANNEL_WIDTH = 10
 export L0C_EDGE_MARGIN = 10
 export L0C_SOUTH_STRIP_ROWS = 8
@@ -65,11 +67,16 @@ export L0C_TIE_HIGH = sg13g2_tiehi L_HI
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/l0c_top/port_buffers.tcl
 
 # clock tree
-# As in the partition, the SDC is read again on the built tree before timing is repaired.
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# As in the partition, the tree spends no skew on data paths, the SDC is read again on the built
+# tree before timing is repaired, and the fanout limit binds. The trunk to the partitions' clock
+# pins runs from Metal4 up to TopMetal2.
+$(if $(L0C_TOP_TREE_OPTIONS),,$(error L0C_TOP_TREE_OPTIONS is unset; include tools/tools.mk first))
+export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 100 $(L0C_TOP_TREE_OPTIONS)
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/clock_setup.tcl
+export L0C_CLOCK_LAYERS = Metal4-TopMetal2
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/l0c_top/clocks.tcl
+export L0C_ARRIVALS_TCL = $(FLOW_DIR)/scripts/arrivals.tcl
 export L0C_CTS_REPAIR_TCL = $(FLOW_DIR)/scripts/cts_repair.tcl
 export L0C_CLOCK_DELAY_CELL = sg13g2_dlygate4sd3_1
 export L0C_CLOCK_DELAY_LIMIT = 16
