@@ -21,7 +21,7 @@ $(l0c_top_RESULTS)/1_synth.odb: build/synth/l0c_top/l0c_top.v
 
 all: handoff
 
-# hand-off views of both levels: GDS, abstract, Liberty for each corner, netlist, parasitics
+# hand-off views of both levels: GDS, abstract, Liberty and parasitics for each corner, netlist
 # and constraints
 HANDOFF := build/handoff
 
@@ -31,8 +31,8 @@ handoff: gds-quad gds-top views-quad views-top
 	  mkdir -p $(HANDOFF)/$$level; \
 	  cp $$results/6_final.gds $(HANDOFF)/$$level/$$level.gds; \
 	  cp $$results/6_final.v $(HANDOFF)/$$level/$$level.v; \
-	  cp $$results/6_final.spef $(HANDOFF)/$$level/$$level.spef; \
-	  cp $(FLOW_BUILD)/$$level/views/$$level.lef $(FLOW_BUILD)/$$level/views/$${level}_*.lib $(HANDOFF)/$$level/; \
+	  cp $(FLOW_BUILD)/$$level/views/$$level.lef $(FLOW_BUILD)/$$level/views/$${level}_*.lib \
+	    $(FLOW_BUILD)/$$level/views/$${level}_*.spef $(HANDOFF)/$$level/; \
 	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/$$level/; \
 	done
 	ls -l $(HANDOFF)/*
@@ -96,8 +96,9 @@ ci:
 	$(MAKE) check-floorplan || failed="$$failed floorplan"; \
 	test -z "$$failed" || { echo "ci failed:$$failed"; exit 1; }
 
-# sign-off of every level, partition first
+# sign-off of every level, partition first, and the floorplan check on the placed and routed levels
 signoff: gds-quad gds-top
 	signoff run signoff/l0c_quad.toml
 	signoff run signoff/l0c_top.toml
 	$(MAKE) own-checks
+	$(MAKE) check-floorplan-quad check-floorplan-top check-floorplan-routed

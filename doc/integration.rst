@@ -115,6 +115,14 @@ cell in it and no wire on Metal1 to Metal5. The core's TopMetal1 and TopMetal2
 power straps are the only layout that crosses it. The monitor can use Metal1 to
 Metal4 there and bring its wiring out across the north or east edge of the core.
 
+The layout keeps out a square of whole rows, 525.42 um at the fixed outline
+(run ``edge-03``), which contains the specification's square. The core's abstract shows it as a
+hole in its obstructions on Metal1 to Metal4, and its OVERLAP layer covers the
+outline less the hole, so that the chip's placer can put the monitor inside the
+core's bounding box. The supply rails of the core's cells in the row below reach
+0.22 um into the hole on Metal1 along its south edge, so that strip stays
+obstructed. Metal5 and the two top metals stay obstructed over the whole square.
+
 
 Power
 =====
@@ -207,25 +215,58 @@ Hand-off views
      - The core with the four partitions merged, and the partition alone
    * - Abstract
      - ``l0c_top.lef``, ``l0c_quad.lef``
-     - Outline, pins, supply straps and obstructions, with the keep-out
+     - Outline, pins with their antenna areas, supply straps and obstructions,
+       with the keep-out
    * - Timing
-     - ``l0c_top.slow.lib``, ``l0c_top.fast.lib``, ``l0c_quad.slow.lib``,
-       ``l0c_quad.fast.lib``
-     - Functional mode at the slow corner (1.08 V, 125 C) and the fast corner
+     - ``l0c_top_slow.lib``, ``l0c_top_typ.lib``, ``l0c_top_fast.lib``, and
+       the same three of ``l0c_quad``
+     - Functional mode at the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and
+       fast (1.32 V, -40 C) corners
    * - Netlist
      - ``l0c_top.v``, ``l0c_quad.v``
      - Final netlists, the top with the partitions as ``l0c_quad`` instances
    * - Parasitics
-     - ``l0c_top.slow.spef``, ``l0c_top.fast.spef``, ``l0c_quad.slow.spef``,
-       ``l0c_quad.fast.spef``
-     - Extracted at the slow corner with maximum RC and at the fast corner with
-       minimum RC
+     - ``l0c_top_slow.spef``, ``l0c_top_typ.spef``, ``l0c_top_fast.spef``, and
+       the same three of ``l0c_quad``
+     - The extraction that each timing view rests on
    * - Constraints
      - ``l0c_top.func.sdc``, ``l0c_top.shift.sdc``
      - The core's constraints by mode, with the port budgets and the clock skew
        bound
 
-The views will be built by make from a clean checkout, and none has been built
-yet. Each Liberty view is written in a separate session, from the constraints
-without the input driving cell of the slow library, so that the chip's drivers
-apply.
+The views are built by ``make handoff``. Each Liberty view is
+written in a session of its own, from the constraints without the input driving
+cell of the slow library, so that the chip's drivers apply. Each rests on its own
+extraction of the routed level, made in that session:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 60
+
+   * - View
+     - Cell libraries
+     - Wires
+   * - slow
+     - 1.08 V, 125 C
+     - Maximum RC: the platform's extraction rules, capacitance times 1.12
+   * - typical
+     - 1.20 V, 25 C
+     - Nominal RC: the same rules as they stand
+   * - fast
+     - 1.32 V, -40 C
+     - Minimum RC: the same rules, capacitance times 0.88
+
+The rules hold one nominal model, so the two outer corners scale its
+capacitance, which is the spread that sign-off applies to the same rules. Wire
+resistance is the rules' at every corner, and vias have the technology LEF's
+resistance. The top's views take the partition's view of the same corner. The
+kit's OpenRCX rule files for minimum, nominal and maximum RC were not used. On
+the routed partition they give 2.5 times the capacitance of the platform's rules,
+and the slow view would then claim a minimum period of 9.8 ns (run ``edge-02``).
+
+The antenna areas of the abstracts are those that the top's and the chip's
+antenna checks need across the edge: for each input pin the gate area of the
+cell inputs that its net reaches inside the level, and for each output pin the
+diffusion area of its driver and of any diode on its net. The build compares
+the abstract's areas with the routed layout and the kit's cell LEF, and stops
+on any difference.

@@ -49,6 +49,14 @@ $$($(1)_RESULTS)/$(call field,$(2),1).odb: \
     $(if $(filter-out none,$(call field,$(2),2)),$$($(1)_RESULTS)/$(call field,$(2),2).odb) \
     $$($(1)_STAMPS)/$(call field,$(2),3).digest
 	$$(call orfs,$(1)) $(subst $(comma), ,$(call field,$(2),4))
+$(if $(filter 6_final,$(call field,$(2),1)),$(final_def))
+endef
+
+# The stock final step deletes the routing blockages before it writes its DEF, which then
+# lacks the top's keep-out. The DEF is written again from the final database, which keeps them.
+define final_def
+	$$(call orfs,$(1)) RUN_SCRIPT=$(FLOW_DIR)/scripts/final_def.tcl RUN_LOG_NAME_STEM=6_def run
+	tail -n 1 $$($(1)_RESULTS)/6_final.def | grep -q "^END DESIGN"
 endef
 
 define level_rules
@@ -90,6 +98,7 @@ endef
 
 $(eval $(call level_rules,l0c_quad))
 $(eval $(call level_rules,l0c_top))
+$(l0c_quad_RESULTS)/6_final.odb $(l0c_top_RESULTS)/6_final.odb: $(FLOW_DIR)/scripts/final_def.tcl
 $(l0c_top_RESULTS)/6_final.gds: $(l0c_quad_RESULTS)/6_final.gds
 
 # partition views for the top from the routed partition, one session a corner, from constraints
@@ -101,10 +110,16 @@ $(QUAD_VIEWS)/l0c_quad.sdc: $(l0c_quad_RESULTS)/$(QUAD_VIEW_SOURCE).odb
 	grep -v '^set_driving_cell' $(l0c_quad_RESULTS)/$(QUAD_VIEW_SOURCE).sdc > $@
 
 $(QUAD_VIEWS)/l0c_quad_%.lib: $(QUAD_VIEWS)/l0c_quad.sdc $(FLOW_DIR)/scripts/views.tcl
+	rm -f $@
 	$(call orfs,l0c_quad) CORNERS=$* VIEW_SDC=$< VIEW_DIR=$(QUAD_VIEWS) VIEW_SOURCE=$(QUAD_VIEW_SOURCE) \
 	  RUN_SCRIPT=$(FLOW_DIR)/scripts/views.tcl RUN_LOG_NAME_STEM=views_$* run
+	test -s $@
 
-$(QUAD_VIEWS)/l0c_quad.lef: $(QUAD_VIEWS)/l0c_quad_slow.lib
+# the router's abstract, with the antenna areas of each pin checked against the layout and
+# added where it states none
+FINISH_ABSTRACT := $(PYTHON3) $(FLOW_DIR)/scripts/finish_abstract.py
+$(QUAD_VIEWS)/l0c_quad.lef: $(QUAD_VIEWS)/l0c_quad_slow.lib $(FLOW_DIR)/scripts/finish_abstract.py
+	$(FINISH_ABSTRACT) $(QUAD_VIEWS)/l0c_quad_raw.lef $(l0c_quad_RESULTS)/$(QUAD_VIEW_SOURCE).def $(KIT_LEFS) --out $@
 
 QUAD_VIEW_FILES := $(QUAD_VIEWS)/l0c_quad.lef $(QUAD_VIEWS)/l0c_quad_slow.lib $(QUAD_VIEWS)/l0c_quad_typ.lib \
   $(QUAD_VIEWS)/l0c_quad_fast.lib
@@ -120,11 +135,17 @@ $(TOP_VIEWS)/l0c_top.sdc: $(l0c_top_RESULTS)/6_final.odb
 # the layout runs at the slow and fast corners only, so the typical view is given the
 # partition's typical view here
 $(TOP_VIEWS)/l0c_top_%.lib: $(TOP_VIEWS)/l0c_top.sdc $(FLOW_DIR)/scripts/views.tcl $(QUAD_VIEW_FILES)
+	rm -f $@
 	$(call orfs,l0c_top) CORNERS=$* VIEW_SDC=$< VIEW_DIR=$(TOP_VIEWS) VIEW_SOURCE=6_final \
 	  ADDITIONAL_TYP_LIBS="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib $(QUAD_VIEWS)/l0c_quad_typ.lib" \
 	  RUN_SCRIPT=$(FLOW_DIR)/scripts/views.tcl RUN_LOG_NAME_STEM=views_$* run
+	test -s $@
 
-$(TOP_VIEWS)/l0c_top.lef: $(TOP_VIEWS)/l0c_top_slow.lib
+# The keep-out's blockages keep the core's wires off Metal1 to Metal4 there. The chip's monitor
+# uses those layers in the square, so the abstract leaves it open on them.
+$(TOP_VIEWS)/l0c_top.lef: $(TOP_VIEWS)/l0c_top_slow.lib $(FLOW_DIR)/scripts/finish_abstract.py
+	$(FINISH_ABSTRACT) $(TOP_VIEWS)/l0c_top_raw.lef $(l0c_top_RESULTS)/6_final.def $(KIT_LEFS) $(QUAD_VIEWS)/l0c_quad.lef \
+	  --open "Metal1 Metal2 Metal3 Metal4" --out $@
 
 TOP_VIEW_FILES := $(TOP_VIEWS)/l0c_top.lef $(TOP_VIEWS)/l0c_top_slow.lib $(TOP_VIEWS)/l0c_top_typ.lib \
   $(TOP_VIEWS)/l0c_top_fast.lib
@@ -143,6 +164,30 @@ check-floorplan-quad: $(l0c_quad_RESULTS)/3_place.def
 check-floorplan-top: $(l0c_top_RESULTS)/3_place.def $(l0c_quad_RESULTS)/3_place.def $(QUAD_VIEWS)/l0c_quad.lef
 	$(CHECK_FLOORPLAN) top $(FLOW_DIR)/l0c_top/config.mk $(l0c_top_RESULTS)/3_place.def \
 	  $(l0c_quad_RESULTS)/3_place.def $(KIT_LEFS) $(QUAD_VIEWS)/l0c_quad.lef
+
+# the same checks on the routed levels
+check-floorplan-routed: $(l0c_quad_RESULTS)/6_final.odb $(l0c_top_RESULTS)/6_final.odb $(QUAD_VIEWS)/l0c_quad.lef
+	$(CHECK_FLOORPLAN) quad $(FLOW_DIR)/l0c_quad/config.mk $(l0c_quad_RESULTS)/6_final.def $(KIT_LEFS)
+	$(CHECK_FLOORPLAN) top $(FLOW_DIR)/l0c_top/config.mk $(l0c_top_RESULTS)/6_final.def \
+	  $(l0c_quad_RESULTS)/6_final.def $(KIT_LEFS) $(QUAD_VIEWS)/l0c_quad.lef
+
+# the routed top must fail without its keep-out blockages
+check-floorplan-routed-fails: $(l0c_top_RESULTS)/6_final.odb $(QUAD_VIEWS)/l0c_quad.lef
+	mkdir -p $(FLOW_CASES)
+	grep -v -E '^ *- LAYER Metal[1-4] RECT' $(l0c_top_RESULTS)/6_final.def > $(FLOW_CASES)/l0c_top_no_keepout.def
+	! $(CHECK_FLOORPLAN) top $(FLOW_DIR)/l0c_top/config.mk $(FLOW_CASES)/l0c_top_no_keepout.def \
+	  $(l0c_quad_RESULTS)/6_final.def $(KIT_LEFS) $(QUAD_VIEWS)/l0c_quad.lef
+
+# the abstract step must reject a pin whose gate area differs from the layout's, and a top
+# without the keep-out's blockages
+abstract-fails: $(QUAD_VIEWS)/l0c_quad.lef $(TOP_VIEWS)/l0c_top.lef
+	mkdir -p $(FLOW_CASES)
+	sed '0,/ANTENNAGATEAREA [0-9.]*/s//ANTENNAGATEAREA 9.9/' $(QUAD_VIEWS)/l0c_quad_raw.lef > $(FLOW_CASES)/l0c_quad_gate_area.lef
+	! $(FINISH_ABSTRACT) $(FLOW_CASES)/l0c_quad_gate_area.lef $(l0c_quad_RESULTS)/$(QUAD_VIEW_SOURCE).def $(KIT_LEFS) \
+	  --out $(FLOW_CASES)/l0c_quad_gate_area.out.lef
+	grep -v -E '^ *- LAYER Metal[1-4] RECT' $(l0c_top_RESULTS)/6_final.def > $(FLOW_CASES)/l0c_top_no_keepout.def
+	! $(FINISH_ABSTRACT) $(TOP_VIEWS)/l0c_top_raw.lef $(FLOW_CASES)/l0c_top_no_keepout.def $(KIT_LEFS) \
+	  $(QUAD_VIEWS)/l0c_quad.lef --open "Metal1 Metal2 Metal3 Metal4" --out $(FLOW_CASES)/l0c_top_no_keepout.lef
 
 # the top's feed points for the drop analysis, for the sign-off configuration
 feed-points-top: $(l0c_top_RESULTS)/6_final.def
@@ -168,7 +213,8 @@ flow-checks-fail:
 	  l0c_quad_SDC=$(FLOW_CASES)/no_tdc_data_delay.sdc $(FLOW_CASES)/l0c_quad/results/ihp-sg13g2/l0c_quad/base/3_place.def
 
 .PHONY: FORCE place-quad place-top views-quad gds-quad gds-top pictures corridors-quad feed-points-top \
-  flow-checks-fail check-floorplan check-floorplan-quad check-floorplan-top check-floorplan-fails
+  flow-checks-fail check-floorplan check-floorplan-quad check-floorplan-top check-floorplan-fails \
+  check-floorplan-routed check-floorplan-routed-fails abstract-fails
 FORCE:
 
 corridors-quad: $(l0c_quad_REPORTS)/5_corridors.rpt

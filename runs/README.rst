@@ -28,4 +28,9 @@ Run                    Level      Stage reached   WNS (ns)  TNS (ns)  Hold (ns) 
 ``clock-01``           l0c_quad   GDS, F = 12     +1.238    0         +0.150     0         0      313,104
 ``clock-01``           l0c_top    GDS, F = 12     +0.500    0         +0.302     0         0      288,629
 ``clock-01``           both       flat timing     +0.488    0         +0.062     n/a       n/a    n/a
+``edge-01``            l0c_top    GDS, F = 12     +0.122    0         +0.250     0         0      287,751
+``edge-01``            l0c_top    timing, layout  +0.137    0         +0.067     n/a       n/a    287,751
+``edge-02``            l0c_quad   timing, layout  +0.784    0         +0.093     n/a       n/a    310,059
+``edge-02``            both       flat timing     +0.070    0         +0.067     n/a       n/a    n/a
+``edge-03``            both       floorplan       n/a       n/a       n/a        n/a       n/a    n/a
 =====================  =========  ==============  ========  ========  =========  ========  =====  ============

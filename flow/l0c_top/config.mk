@@ -84,8 +84,7 @@ export L0C_SDC_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.1
 
 # routing
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/block_antennas.tcl
-export L0C_DIODE = sg13g2_antennanp
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/grt_slew.tcl
 
 # finishing, with no decap cells
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -5,24 +5,59 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set source $::env(VIEW_SOURCE)
 read_db $::env(RESULTS_DIR)/$source.odb
 read_sdc $::env(VIEW_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+set corner $::env(CORNERS)
+set name $::env(DESIGN_NAME)
 
-# a routed partition has its extracted wires, a placed one estimated wires and ideal clocks
+# a routed level is extracted for this corner, a placed one gets estimated wires and ideal clocks
 if {[file exists $::env(RESULTS_DIR)/$source.spef]} {
-  read_spef $::env(RESULTS_DIR)/$source.spef
+  # The platform's layer settings lower the vias to a tenth of the kit's resistance, and the
+  # database keeps that, so the cuts get the technology LEF's values back before extraction.
+  set tech [[ord::get_db] getTech]
+  set handle [open $::env(TECH_LEF)]
+  set text [read $handle]
+  close $handle
+  set cuts 0
+  foreach {- layer body} [regexp -all -inline {\nLAYER (\S+)\s(.*?)\nEND \1} $text] {
+    if {[regexp {TYPE\s+CUT} $body] && [regexp {RESISTANCE\s+([\d.]+)\s*;} $body - ohms]} {
+      [$tech findLayer $layer] setResistance $ohms
+      incr cuts
+    }
+  }
+  if {$cuts == 0} {
+    error "no cut resistance in $::env(TECH_LEF)"
+  }
+
+  # The extraction rules hold one nominal model. The slow corner takes its capacitance 12%
+  # higher and the fast corner 12% lower, by the unit of the written parasitics.
+  set scale [dict get {slow 1.12 typ 1.00 fast 0.88} $corner]
+  define_process_corner -ext_model_index 0 $corner
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(VIEW_DIR)/${name}_$corner.spef
+  write_spef $spef
+  set handle [open $spef]
+  set text [read $handle]
+  close $handle
+  if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" text]} {
+    error "no capacitance unit in $spef"
+  }
+  set handle [open $spef w]
+  puts -nonewline $handle $text
+  close $handle
+
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  read_spef $spef
   set_propagated_clock [all_clocks]
 } else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
   estimate_parasitics -placement
 }
 
 # the model carries the clock's own latency, not the source's
 set_clock_latency -source 0 [all_clocks]
-set corner $::env(CORNERS)
-set name $::env(DESIGN_NAME)
 write_timing_model -scene $corner -library_name ${name}_$corner $::env(VIEW_DIR)/${name}_$corner.lib
 
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$name.lef
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/${name}_raw.lef
   source $::env(L0C_COMMON_TCL)
   lassign [placed_areas] cells cell_area macro_area
 
