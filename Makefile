@@ -17,7 +17,7 @@ $(l0c_quad_RESULTS)/1_synth.odb: build/synth/l0c_quad/l0c_quad.v
 $(l0c_top_RESULTS)/1_synth.odb: build/synth/l0c_top/l0c_top.v
 
 .DEFAULT_GOAL := all
-.PHONY: all handoff sim sim-4state synth equiv early ci signoff
+.PHONY: all handoff sim sim-quad sim-4state synth equiv early ci signoff
 
 all: handoff
 
@@ -48,7 +48,7 @@ KIT_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/, \
   sg13g2_stdcell/verilog/sg13g2_udp.v \
   sg13g2_stdcell/verilog/sg13g2_stdcell.v)
 
-sim: $(SIM_DIR)/l0c_tb
+sim: $(SIM_DIR)/l0c_tb sim-quad
 	mkdir -p $(SIM_DIR)
 	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(SIM_DIR)/runs.txt
 	failed=""; \
@@ -65,6 +65,27 @@ $(SIM_DIR)/l0c_tb: $(TOP_RTL) $(BENCH_FILES)
 	verilator --binary --timing -Wno-fatal -j 4 --top-module l0c_tb +define+FUNCTIONAL \
 	  -Mdir $(SIM_DIR)/obj -o ../l0c_tb $(KIT_MODELS) $(TOP_RTL) $(BENCH_FILES) > $(SIM_DIR)/build.log 2>&1 || \
 	  { tail -20 $(SIM_DIR)/build.log; exit 1; }
+
+# the partition's own bench, with its runs from the partition's sign-off configuration
+QUAD_BENCH_FILES := tb/l0c_tb_pkg.sv tb/l0c_quad_tb.sv
+QUAD_KIT_MODELS := $(filter-out %1P_256x64_c2_bm_bist.v %1P_core_behavioral_bm_bist.v,$(KIT_MODELS))
+
+sim-quad: $(SIM_DIR)/l0c_quad_tb
+	python3 -c 'import tomllib; print("\n".join(tomllib.load(open("signoff/l0c_quad.toml", "rb"))["extra_bench"][0]["plusargs"]))' > $(SIM_DIR)/quad-runs.txt
+	failed=""; \
+	while read -r words; do \
+	  name=quad-$$(echo $$words | tr -d '+' | tr ' ' ','); \
+	  $(SIM_DIR)/l0c_quad_tb $$words +period_ns=$(PERIOD_NS) > $(SIM_DIR)/$$name.log 2>&1; \
+	  last=$$(grep -E '^BENCH (PASS|FAIL)$$' $(SIM_DIR)/$$name.log | sort -u | tr '\n' ' '); \
+	  echo "partition $$words: $$last"; \
+	  test "$$last" = "BENCH PASS " || failed=1; \
+	done < $(SIM_DIR)/quad-runs.txt; test -z "$$failed"
+
+$(SIM_DIR)/l0c_quad_tb: $(QUAD_RTL) $(QUAD_BENCH_FILES)
+	mkdir -p $(SIM_DIR)
+	verilator --binary --timing -Wno-fatal -j 4 --top-module l0c_quad_tb +define+FUNCTIONAL \
+	  -Mdir $(SIM_DIR)/quad-obj -o ../l0c_quad_tb $(QUAD_KIT_MODELS) $(QUAD_RTL) $(QUAD_BENCH_FILES) \
+	  > $(SIM_DIR)/quad-build.log 2>&1 || { tail -20 $(SIM_DIR)/quad-build.log; exit 1; }
 
 # synthesis and equivalence
 synth: $(SYNTH_NETLISTS)

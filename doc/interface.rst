@@ -758,6 +758,30 @@ AXI4-Lite access started in the first cycle after ``reg_rst_n`` rises is taken
 within five ``reg_clk`` cycles.
 
 
+Test mode
+=========
+
+While ``test_mode`` is 1 the enables of every SRAM are held low, so that scan
+shift and capture cannot write them. No memory is written or read, and each
+keeps on its outputs the word it last read. The logic around the memories runs
+on, so data that passes through a memory in test mode is lost or replaced.
+
+The packet buffer keeps the even words of the link stream in one memory and the
+odd words in the other, and reads them in turn. In test mode it still sends one
+word on the link for every word that it takes, with the usual handshake. A word
+that it reads from a memory leaves as a copy of the word two places before it on
+the link, and a word that passes the empty buffer without being stored leaves
+unchanged. The words that had already been read before ``test_mode`` rose leave
+as they were, at most six of them: the word on the link, the word in the output
+register, and for each memory the word in its output register and the word on
+its outputs.
+
+For example, a packet of 18 words waits on the link with ``link_ready`` low.
+``test_mode`` rises and then ``link_ready``. Words 0 to 5 leave as sent, and each
+later word repeats the word two places before it, so the trailer is replaced by
+a copy of word 15.
+
+
 Partition interfaces
 ====================
 
@@ -773,7 +797,13 @@ and the times below count from that capture edge.
   channel (26:20), edge flag (19), coarse time bits 7:0 (18:11), fine time
   (10:7) and width (6:0). The top adds the partition number above bit 28 to make
   the 4-bit board. When the frame closes at capture edge 4 and the drain is
-  idle, its first token is on the port after edge 9.
+  idle, its first token is on the port after edge 9, whatever ``drain_ready``
+  is. The partition never holds a token back after that: in cycle k,
+  ``drain_valid`` is high whenever a token of a frame whose close was captured
+  at edge k - 6 or earlier has not yet been taken. Each stage between the page
+  SRAMs and the port takes a token into its empty output register without
+  waiting for the stage after it, so the tokens gather behind a low
+  ``drain_ready`` and leave one a cycle, with no gap, once it is high.
 
 ``mark_``
   ``mark_valid[b]`` is high for one cycle when board b's end marker is accepted,
@@ -801,12 +831,13 @@ and the times below count from that capture edge.
 ``csr_``
   A read is ``csr_rd_valid`` high for one cycle with
   ``csr_rd_addr`` = {board[1:0], r[3:0]}, where r is the register within the
-  board as in the register map (0 STORED, 1 LATE, 2 HELD, 3 to 15 read 0). For a
+  board as in the register map (0 STORED, 1 LATE, 2 HELD, 3 PARITY in the ECO
+  design and 0 in the frozen one, 4 to 15 read 0). For a
   read in cycle k, ``csr_rd_ack`` is high in cycle k + 3, exactly, with the
   value on ``csr_rd_data``. Reads can follow each other in consecutive cycles.
   ``csr_rd_data`` has no meaning outside the acknowledge cycle. ``csr_clear``
-  high for one cycle clears the twelve counters of the partition at the edge
-  after its capture.
+  high for one cycle clears the counters of the partition (twelve, sixteen in
+  the ECO design) at the edge after its capture.
 
 
 Requests that meet

@@ -808,8 +808,10 @@ and missing masks) and the counters. The testbench ``l0c_tb`` checks itself
 against the model. It is written from this specification by an engineer who does
 not write the RTL, instantiates ``l0c_top`` once as ``dut`` with default
 parameters, compares the complete link stream in each run and reads the counters
-over AXI4-Lite where a run depends on them. The partition has no separate bench
-and is exercised inside the top.
+over AXI4-Lite where a run depends on them. The partition is exercised inside
+the top, and a bench of its own, ``l0c_quad_tb``, drives its ports directly for
+what the top never does: ``drain_ready`` low in any cycle and counter reads in
+consecutive cycles.
 
 Each run ends with BENCH PASS or BENCH FAIL, a watchdog ends a hung run, and all
 twelve runs together take less than 40 s in Verilator. They give the same result
@@ -863,10 +865,42 @@ in the four-state simulator.
        clear, and counters taken past their lower 16 bits
    * - resets
      - Each reset alone in mid-traffic, no transfer during reset, a core reset
-       at every cycle of a counter read, and an access in the first cycle after
-       each reset ends
+       at every cycle of a counter read, an access in the first cycle after
+       each reset ends, and test mode with a packet waiting on the stalled link
    * - random
      - Random traffic and ready patterns against the model (seed 1)
+
+In the ECO design the bench comes patched from ``eco/``. Every TDC word then
+carries odd parity in bit 6, so that the twelve runs mean what they did, and the
+smoke run goes on with the parity checks (``+test=smoke +parity``), since the
+bench has no room for a thirteenth run. They send bad words on every board
+between good ones, on data words and on both kinds of marker, in the cycle of a
+burst start and with a frame already closed, lose one end marker to a bad bit 6,
+take PARITY of one board past 65,535 with ``tdc_ready`` never low, clear it
+through CTRL bit 1, and read it in the first cycle after each reset ends.
+
+The partition's bench has its own checks of the ``drain_`` and ``csr_`` rules of
+the interface specification. It predicts each frame's tokens from the words it
+sends, and counts STORED, LATE, HELD and, in the ECO design, PARITY from its
+ports. It counts for coverage and mutants in the partition's sign-off, though
+not at a release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Content
+   * - drain
+     - A frame's first token with ``drain_ready`` low, tokens gathered behind a
+       two-token frame, frames closed in consecutive cycles, ``drain_ready``
+       low one cycle in three
+   * - random
+     - Forty frames closed as their end markers arrive, one board of each frame
+       with up to 40 primitives (three pages), random ``drain_ready`` (seed 1)
+   * - counters
+     - Late words of a closed frame, all counters read in consecutive cycles,
+       and a clear in the cycle of a read
 
 Beyond these runs, the sign-off run repeats the testbench on the synthesized and
 final netlists, measures coverage and mutants, and checks equivalence, timing,
@@ -874,3 +908,36 @@ layout, the power grid and static drop. The project's scripts shift a pattern
 through each scan chain, check in a brief four-state simulation that no control
 output is unknown after reset, time both levels flat, check the outline and
 utilization, and report corridor congestion at global routing.
+
+Four mutants of the sign-off draw survive (run ``bench-01``) because no port or
+register can show them. Each was read in the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - Mutant
+     - Change
+     - Why no test can see it
+   * - top 15
+     - Clock of the answer register's gate in ``u_quad1``'s counter block
+       inverted
+     - The answer register then loads half a cycle early. That shows on
+       ``csr_rd_data`` only when a second read follows in the next cycle, and
+       the top sends one read at a time, several cycles apart.
+   * - top 17
+     - ``close_restart_q`` of ``u_quad0`` never reset
+     - The register loads ``close_restart`` at every edge, and the value differs
+       only while the partition is in reset. In the cycle in which the
+       partition leaves reset ``close_restart`` is still low, because the
+       frame-close controller left reset only two edges earlier.
+   * - top 99
+     - The match of slot 6 in ``u_quad3``'s board 3 ignores the slots before it
+     - Slot frame numbers are distinct, so a word matches one slot at most and
+       the part that the mutant cuts is always 0.
+   * - partition 103
+     - The head page of a slot in board 1 is loaded in every cycle, not only at
+       the slot's first store
+     - Only the head of an empty slot changes. The first store sets it again,
+       and before that it reaches only the read address of the page SRAM with
+       the read enable low.

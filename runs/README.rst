@@ -33,4 +33,5 @@ Run                    Level      Stage reached   WNS (ns)  TNS (ns)  Hold (ns) 
 ``edge-02``            l0c_quad   timing, layout  +0.784    0         +0.093     n/a       n/a    310,059
 ``edge-02``            both       flat timing     +0.070    0         +0.067     n/a       n/a    n/a
 ``edge-03``            both       floorplan       n/a       n/a       n/a        n/a       n/a    n/a
+``bench-01``           both       bench, mutants  n/a       n/a       n/a        n/a       n/a    n/a
 =====================  =========  ==============  ========  ========  =========  ========  =====  ============

@@ -13,6 +13,13 @@ gds = "$flow/6_final.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# the partition alone, for drain_ready low in any cycle and counter reads in consecutive
+# cycles, which the top never makes
+[[extra_bench]]
+top = "l0c_quad_tb"
+files = ["tb/l0c_tb_pkg.sv", "tb/l0c_quad_tb.sv"]
+plusargs = ["+test=drain", "+test=random +seed=1", "+test=counters"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/l0c_quad.func.sdc"]

@@ -145,6 +145,9 @@ module l0c_tb;
   bit address_open;
   bit data_open;
   bit end_level;
+  bit test_request;
+  bit link_judged;
+  logic [63:0] test_words[$];
 
   function automatic void bench_error(string text);
     bench_errors++;
@@ -223,6 +226,7 @@ module l0c_tb;
     tick40 = tick_at(cycle);
     burst_start = start_request;
     burst_end = end_request || end_level;
+    test_mode = test_request;
     start_request = 1'b0;
     end_request = 1'b0;
   endtask
@@ -280,7 +284,8 @@ module l0c_tb;
     model.resets(rst_n, reg_rst_n);
     if (reg_defined && reg_clk === 1'b0) axi_monitor();
     if (quad_defined) model.ports(tdc_valid, tdc_ready, tdc_data);
-    if (core_defined) model.link(link_valid, link_ready, link_data);
+    if (core_defined && link_judged) model.link(link_valid, link_ready, link_data);
+    if (!link_judged && link_valid === 1'b1 && link_ready === 1'b1) test_words.push_back(link_data);
     model.timing(tick40, burst_start, burst_end);
     model.end_cycle();
     if (reset_done) begin
@@ -1294,6 +1299,39 @@ module l0c_tb;
     send_all(0, 6);
     wait_quiet();
     check_counters();
+
+    // test mode with a packet of 18 words waiting on the stalled link: the first six were
+    // read from the memories before, every later one repeats the word two places before it
+    link_mode = LINK_STALL;
+    send_all(1, 2);
+    wait_boards();
+    wait_cycles(200);
+    link_judged = 1'b0;
+    test_request = 1'b1;
+    wait_cycles(4);
+    link_mode = LINK_ALWAYS;
+    for (int i = 0; i < 100 && test_words.size() < 18; i++) wait_cycles(1);
+    wait_cycles(20);
+    if (test_words.size() != 18)
+      bench_error($sformatf("the link sent %0d words in test mode, expected 18", test_words.size()));
+    else if (test_words[0][63:62] != LINK_HEADER || test_words[0][61:57] != 5'd1)
+      bench_error($sformatf("the first word in test mode is 0x%016h, not the header of frame 1", test_words[0]));
+    for (int i = 1; i < 6 && i < test_words.size(); i++)
+      if (test_words[i][63:62] != LINK_PAIR)
+        bench_error($sformatf("link word %0d in test mode is 0x%016h, not a pair word", i, test_words[i]));
+    for (int i = 6; i < test_words.size(); i++)
+      if (test_words[i] !== test_words[i - 2])
+        bench_error($sformatf("link word %0d in test mode is 0x%016h, not a copy of word %0d (0x%016h)", i,
+                              test_words[i], i - 2, test_words[i - 2]));
+    test_request = 1'b0;
+    core_reset_request = 1'b1;
+    wait_cycles(16);
+    link_judged = 1'b1;
+    core_reset_request = 1'b0;
+    wait_cycles(24);
+    send_all(0, 4);
+    wait_quiet();
+    check_counters();
   endtask
 
   task automatic run_random();
@@ -1407,6 +1445,9 @@ module l0c_tb;
     address_open = 1'b0;
     data_open = 1'b0;
     end_level = 1'b0;
+    test_request = 1'b0;
+    link_judged = 1'b1;
+    test_words.delete();
     aw_pending.delete();
     w_pending.delete();
     strobe_pending.delete();
