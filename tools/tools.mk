@@ -28,14 +28,21 @@ synth_views_l0c_top = $(QUAD_SLOW_LIB)
 
 SYNTH_NETLISTS := build/synth/l0c_quad/l0c_quad.v build/synth/l0c_top/l0c_top.v
 
+# one level into the target's folder: top, sources, black boxes and their views
+synthesize = rm -rf $(@D) && mkdir -p $(@D) && \
+  SYNTH_TOP=$(1) SYNTH_OUT=$(@D) SYNTH_SDC=constraints/$(1).func.sdc SYNTH_FILES="$(2)" \
+  SYNTH_BLACKBOX="$(3)" SYNTH_BLOCK_LIBS="$(4)" \
+  $(GATESYN) tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }; \
+  grep -h "FLOW-040" $(@D)/synth.log
+
 .SECONDEXPANSION:
 $(SYNTH_NETLISTS): build/synth/%.v: tools/synth.tcl constraints/$$(@F:.v=).func.sdc $$(synth_files_$$(@F:.v=)) $$(synth_views_$$(@F:.v=))
-	rm -rf $(@D)
-	mkdir -p $(@D)
-	SYNTH_TOP=$(@F:.v=) SYNTH_OUT=$(@D) SYNTH_SDC=$(word 2,$^) SYNTH_FILES="$(synth_files_$(@F:.v=))" \
-	  SYNTH_BLACKBOX="$(synth_blackbox_$(@F:.v=))" SYNTH_BLOCK_LIBS="$(synth_views_$(@F:.v=))" \
-	  $(GATESYN) tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
-	grep -h "FLOW-040" $(@D)/synth.log
+	$(call synthesize,$(@F:.v=),$(synth_files_$(@F:.v=)),$(synth_blackbox_$(@F:.v=)),$(synth_views_$(@F:.v=)))
+
+# the ECO's partition from the patched sources, with the same script
+ECO_SYNTH := build/synth/l0c_quad_eco/l0c_quad.v
+$(ECO_SYNTH): tools/synth.tcl constraints/l0c_quad.func.sdc $(ECO_SRC)/patched
+	$(call synthesize,l0c_quad,$(ECO_QUAD_RTL),,)
 
 # equivalence of the partition with the RTL
 # eqcheck refuses paths through the build link and inputs in its own folder, so it runs in
@@ -56,16 +63,23 @@ build/equiv/l0c_quad/equivalent: build/synth/l0c_quad/l0c_quad.v tools/equiv.yam
 	touch $@
 
 # The layout adds the scan chains, so the scan outputs come off both designs and scan_en
-# is held low.
+# is held low. The arguments are the netlist, the RTL files and the stages of their synthesis.
+equiv_laid_out = rm -rf $(@D) && mkdir -p $(@D)/in && \
+  { $(GATESYN) ref --top l0c_quad $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
+    -o $(@D)/in/reference.v $(2) > $(@D)/reference.log 2>&1 || { tail $(@D)/reference.log; exit 1; }; } && \
+  python3 tools/drop_ports.py $(1) l0c_quad scan_out > $(@D)/in/netlist.v && \
+  cp -r $(3) $(@D)/in/stages && \
+  $(call equiv_job,l0c_quad,scan_en: 0,$(@D)/job.yaml) && \
+  ( $(call run_equiv,$(@D)) )
+
+# the placed partition against the RTL
 build/equiv/l0c_quad_placed/equivalent: $$(QUAD_PLACED_NETLIST) build/synth/l0c_quad/l0c_quad.v tools/equiv.yaml tools/drop_ports.py
-	rm -rf $(@D)
-	mkdir -p $(@D)/in
-	$(GATESYN) ref --top l0c_quad $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
-	  -o $(@D)/in/reference.v $(QUAD_RTL) > $(@D)/reference.log 2>&1 || { tail $(@D)/reference.log; exit 1; }
-	python3 tools/drop_ports.py $< l0c_quad scan_out > $(@D)/in/netlist.v
-	cp -r build/synth/l0c_quad/stages $(@D)/in/stages
-	$(call equiv_job,l0c_quad,scan_en: 0,$(@D)/job.yaml)
-	$(call run_equiv,$(@D))
+	$(call equiv_laid_out,$<,$(QUAD_RTL),build/synth/l0c_quad/stages)
+	touch $@
+
+# the ECO's netlist against the patched RTL, with the stages of its resynthesis
+build/equiv/l0c_quad_eco/equivalent: $$(ECO_NETLIST) $(ECO_SYNTH) tools/equiv.yaml tools/drop_ports.py
+	$(call equiv_laid_out,$<,$(ECO_QUAD_RTL),$(dir $(ECO_SYNTH))stages)
 	touch $@
 
 # the testbench in four states, every run; a run passes on exit code 0 and BENCH PASS last
