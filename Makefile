@@ -8,9 +8,14 @@ BENCH_FILES := $(wildcard $(call json_list,design.json,["bench"]["files"]))
 QUAD_PLACED_DEF = $(l0c_quad_RESULTS)/3_place.def
 QUAD_PLACED_NETLIST = $(l0c_quad_RESULTS)/3_place.odb.v
 
+# the ECO's patched copy of the sources, which synthesis and equivalence read
+ECO_SRC := build/eco/src
+ECO_QUAD_RTL := $(addprefix $(ECO_SRC)/,$(QUAD_RTL))
+
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
+include eco/eco.mk
 
 # the flow starts from the synthesized netlists
 $(l0c_quad_RESULTS)/1_synth.odb: build/synth/l0c_quad/l0c_quad.v

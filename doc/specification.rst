@@ -149,7 +149,6 @@ counted.
 
 
 Closing
-=======
 
 End markers
 -----------
@@ -491,7 +490,6 @@ There are two modes, ``func`` and ``shift``. Scan shift sets ``scan_en`` and
 
 
 Latency
-=======
 
 Edge 0 is the ``clk`` edge at which a TDC port takes the end marker that
 completes a frame. Latency is the number of edges from there until the frame's
@@ -941,3 +939,61 @@ register can show them. Each was read in the RTL.
      - Only the head of an empty slot changes. The first store sets it again,
        and before that it reaches only the read address of the page SRAM with
        the read enable low.
+
+Parity ECO
+==========
+
+The parity check and the PARITY counters (interface specification, sections
+Parity check and Registers) are made as an ECO on the routed partition. The
+frozen design's RTL, constraints and layout scripts are left as they are, so the
+frozen databases can still be rebuilt. The RTL change is a patch in ``eco/``,
+which the build applies to a copy of the sources together with the patches of
+the bench and the model. That copy is synthesized with the frozen design's
+script, and the result is the reference for equivalence and the ECO's
+synthesized netlist at sign-off.
+
+The layout change is a script on the routed partition's database, written as a
+variant of the partition's flow with its own final report, GDS and timing views.
+It edits the netlist by hand and finds every net and cell it touches by name or
+by its pins, never by coordinates. For each board it adds:
+
+* a tree of two-input exclusive-OR gates over the 32 data inputs behind their
+  port buffers, whose last stage is drawn twice to give odd and even parity,
+* a gate for the valid of a good word, which replaces ``tdc_valid`` at the loads
+  that feed the port register, the skid entry and the ready register, while the
+  load that forms ``held_event`` keeps the raw ``tdc_valid``,
+* the register ``parity_event``, set when ``tdc_valid`` and ``ready_q`` are high
+  and the parity is even.
+
+In the register block each board gets PARITY, 16 registers with a saturating
+increment and the clear. Each bit flips when the step and all bits below it are
+1, from short prefixes of each group of four bits, so that no 16-stage chain
+lies between the parity event and the registers. The low half of the read
+register takes the OR of its old input and PARITY of the addressed board at word
+index 3. The old select gives 0 at that index, so the result is the patched RTL's.
+New registers carry the names that synthesis gives the patched RTL's registers,
+which lets equivalence and sign-off pair them.
+
+New registers take clock and reset from the trees of the registers beside them.
+A group of up to eight joins a net of the same depth within 60 um that has room,
+or else gets a new repeater of the leaf's kind on a net one level up, so the
+kit's fanout limit of 8 holds and the new registers sit as deep in the tree as
+their neighbours. The new registers are not scan cells and join no chain, so the
+eight chains keep their lengths (362 registers on chains 0 to 6, 359 on chain 7).
+
+New cells go to free sites next to the cells they connect to. The filler cells
+are removed first, and every frozen cell is locked from the first placement to
+the end, because the router also moves unlocked cells to reach new pins. Only
+nets that touch a new cell lose their wires and are routed again. Repair then
+works on the new logic alone, with frozen cells neither sized nor moved, and pads
+only hold ends that miss a margin of 0.03 ns, so that frozen paths keep the hold
+slack they were signed off with. The D input of a new register gets delay cells
+up to the flow's hold margin of 0.1 ns, because hold at the TDC inputs shrinks at
+the top, where the partition's clock arrives after the top's.
+
+The ECO has its own sign-off configuration with the partition's locked limits.
+It keeps the ports, the pin shapes and their order, the outline and the place of
+every start cell, the SRAMs included. The changed instances (added, removed,
+resized and moved) must stay under 5% of the frozen partition's 17,439 placed
+cells, so at most 871. The edit itself adds 512 cells: 140 in the input checkers,
+316 in the counters, 35 in the read path and 21 clock and reset repeaters.

@@ -226,3 +226,57 @@ place-top: $(l0c_top_RESULTS)/3_place.def
 gds-top: $(l0c_top_RESULTS)/6_final.gds $(l0c_top_REPORTS)/6_summary.txt
 pictures: $(FLOW_BUILD)/l0c_quad/l0c_quad_place.png $(FLOW_BUILD)/l0c_top/l0c_top_place.png \
   $(FLOW_BUILD)/l0c_quad/l0c_quad_final.png $(FLOW_BUILD)/l0c_top/l0c_top_final.png
+
+# the parity ECO: a script on the routed partition's database, written as a variant of its own
+ECO_VARIANT := eco
+ECO_RESULTS := $(FLOW_BUILD)/l0c_quad/results/ihp-sg13g2/l0c_quad/$(ECO_VARIANT)
+ECO_LOGS := $(FLOW_BUILD)/l0c_quad/logs/ihp-sg13g2/l0c_quad/$(ECO_VARIANT)
+ECO_REPORTS := $(FLOW_BUILD)/l0c_quad/reports/ihp-sg13g2/l0c_quad/$(ECO_VARIANT)
+ECO_SCRIPT := $(FLOW_DIR)/l0c_quad/eco_parity.tcl
+eco_orfs = $(call orfs,l0c_quad) FLOW_VARIANT=$(ECO_VARIANT) ECO_START=$(l0c_quad_RESULTS)/6_final
+
+# the edited netlist alone, for equivalence before any layout
+$(FLOW_BUILD)/l0c_quad/eco_netlist/l0c_quad.v: $(l0c_quad_RESULTS)/6_final.odb $(ECO_SCRIPT) $(FLOW_DIR)/scripts/common.tcl
+	@mkdir -p $(@D)
+	$(eco_orfs) ECO_NETLIST=$@ RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=eco_netlist run > $(@D)/eco.log 2>&1 || \
+	  { tail -20 $(@D)/eco.log; exit 1; }
+	grep -h "ECO netlist edit" $(@D)/eco.log
+
+$(ECO_RESULTS)/6_1_fill.odb: $(l0c_quad_RESULTS)/6_final.odb $(ECO_SCRIPT) $(FLOW_DIR)/scripts/common.tcl
+	$(eco_orfs) RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=eco run
+	$(PYTHON3) $(FLOW_DIR)/check_log.py $(ECO_LOGS)/eco.log
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(eco_orfs) do-6_report
+
+$(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/6_final.odb ;
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
+	$(eco_orfs) do-gds
+
+$(ECO_REPORTS)/6_summary.txt: $(ECO_RESULTS)/6_final.odb $(FLOW_DIR)/scripts/report_final.tcl
+	$(eco_orfs) RUN_SCRIPT=$(FLOW_DIR)/scripts/report_final.tcl RUN_LOG_NAME_STEM=6_summary run
+	$(PYTHON3) $(FLOW_DIR)/check_log.py $(ECO_LOGS)/6_summary.log
+	cat $@
+
+# the ECO partition's views, written as the frozen one's
+ECO_VIEWS := $(FLOW_BUILD)/l0c_quad/views_$(ECO_VARIANT)
+$(ECO_VIEWS)/l0c_quad.sdc: $(ECO_RESULTS)/6_final.odb
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $(ECO_RESULTS)/6_final.sdc > $@
+
+$(ECO_VIEWS)/l0c_quad_%.lib: $(ECO_VIEWS)/l0c_quad.sdc $(FLOW_DIR)/scripts/views.tcl
+	$(eco_orfs) CORNERS=$* VIEW_SDC=$< VIEW_DIR=$(ECO_VIEWS) VIEW_SOURCE=6_final \
+	  RUN_SCRIPT=$(FLOW_DIR)/scripts/views.tcl RUN_LOG_NAME_STEM=views_$* run
+
+$(ECO_VIEWS)/l0c_quad.lef: $(ECO_VIEWS)/l0c_quad_slow.lib
+
+ECO_VIEW_FILES := $(ECO_VIEWS)/l0c_quad.lef $(ECO_VIEWS)/l0c_quad_slow.lib $(ECO_VIEWS)/l0c_quad_typ.lib \
+  $(ECO_VIEWS)/l0c_quad_fast.lib
+
+.PHONY: eco-netlist eco-layout gds-eco views-eco
+eco-netlist: $(FLOW_BUILD)/l0c_quad/eco_netlist/l0c_quad.v
+eco-layout: $(ECO_RESULTS)/6_1_fill.odb
+gds-eco: $(ECO_RESULTS)/6_final.gds $(ECO_REPORTS)/6_summary.txt
+views-eco: $(ECO_VIEW_FILES)

@@ -34,4 +34,7 @@ Run                    Level      Stage reached   WNS (ns)  TNS (ns)  Hold (ns) 
 ``edge-02``            both       flat timing     +0.070    0         +0.067     n/a       n/a    n/a
 ``edge-03``            both       floorplan       n/a       n/a       n/a        n/a       n/a    n/a
 ``bench-01``           both       bench, mutants  n/a       n/a       n/a        n/a       n/a    n/a
+``eco-01``             l0c_quad   ECO sign-off    +0.470    0         +0.067     n/a       0      319,924
+``eco-02``             l0c_quad   ECO sign-off    +0.550    0         +0.066     n/a       0      319,572
+``eco-03``             l0c_quad   ECO sign-off    +0.586    0         +0.093     n/a       0      319,587
 =====================  =========  ==============  ========  ========  =========  ========  =====  ============

@@ -14,6 +14,18 @@ l0c_quad,setup_slack_ns,0.783886
 l0c_quad,synth_cells,14006
 l0c_quad,timed_endpoints,17780
 l0c_quad,wire_length_um,957251
+l0c_quad_eco,cell_area_um2,319587
+l0c_quad_eco,core_area_um2,1.07336e+06
+l0c_quad_eco,die_area_um2,1.08048e+06
+l0c_quad_eco,eco_changed_cells,572
+l0c_quad_eco,excepted_endpoints,0
+l0c_quad_eco,exceptions,4
+l0c_quad_eco,hold_slack_ns,0.093458
+l0c_quad_eco,period_ns,7.5
+l0c_quad_eco,setup_slack_ns,0.585896
+l0c_quad_eco,synth_cells,14610
+l0c_quad_eco,timed_endpoints,18052
+l0c_quad_eco,wire_length_um,1.0003e+06
 l0c_top,bench_close_latency_cycles,18
 l0c_top,bench_cycles,14668
 l0c_top,bench_primitives_per_kcycle,999

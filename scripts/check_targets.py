@@ -150,7 +150,7 @@ def eco(arguments, faults):
         counts[name] = int(entry["value"] if isinstance(entry, dict) else entry)
     if not cells:
         raise ValueError("%s has no placed_cells" % arguments.frozen)
-    changed = counts["cells_added"] + counts["cells_removed"] + counts["cells_resized"]
+    changed = sum(counts.values())
     print("      %d added, %d removed, %d resized, %d moved, of %d placed cells" % (
         counts["cells_added"], counts["cells_removed"], counts["cells_resized"], counts["cells_moved"], cells))
     faults.check(changed < ECO_LIMIT * cells, "changed instances %d, %.2f%% of the partition, under %.0f%%" % (

@@ -189,7 +189,8 @@ CHECKS_SIGNOFF_REPORTS ?= build/signoff/l0c_quad/report.json build/signoff/l0c_t
 check-ir-share:
 	$(CHECKS_PYTHON) scripts/check_targets.py ir $(CHECKS_SIGNOFF_REPORTS)
 
-# the ECO's changed instances against the frozen partition, once the ECO has its own sign-off run
+# the ECO's changed instances against the frozen partition, once the ECO has its own sign-off run;
+# moved cells count as changed
 ECO_FROZEN_REPORT ?= build/signoff/l0c_quad/report.json
 ECO_REPORT ?= build/signoff/l0c_quad_eco/report.json
 check-eco-share:
@@ -203,6 +204,7 @@ targets-fails:
 	! $(CHECKS_PYTHON) scripts/check_targets.py layers tests/cases/targets_bad_partition.lef
 	! $(CHECKS_PYTHON) scripts/check_targets.py ir tests/cases/ir_share_quad.json tests/cases/ir_share_top.json
 	! $(CHECKS_PYTHON) scripts/check_targets.py eco tests/cases/eco_frozen_report.json tests/cases/eco_change_report.json
+	! $(CHECKS_PYTHON) scripts/check_targets.py eco tests/cases/eco_frozen_report.json tests/cases/eco_moved_report.json
 
 # the four-state run is the simulator's, in the tools' own include
 include tools/checks_sim.mk
