@@ -20,6 +20,11 @@ reason = "the parity check adds gates, registers and clock and reset repeaters, 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+[[extra_bench]]
+top = "l0c_quad_tb"
+files = ["build/eco/src/tb/l0c_tb_pkg.sv", "build/eco/src/tb/l0c_quad_tb.sv"]
+plusargs = ["+test=drain", "+test=random +seed=1", "+test=counters"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/l0c_quad.func.sdc"]

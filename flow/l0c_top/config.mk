@@ -84,6 +84,11 @@ export L0C_SDC_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.1
 
 # routing
+# The repair after the tree and at global route estimates wires with each corner's parasitics as
+# sign-off extracts them. With the platform's nominal values the top's routed layout missed
+# setup by 66 ps at sign-off while the flow's own report gave +0.120 ns.
+export L0C_CORNER_RC_TCL = $(FLOW_DIR)/scripts/corner_rc.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(L0C_CORNER_RC_TCL)
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/grt_slew.tcl
 
 # finishing, with no decap cells

@@ -286,3 +286,26 @@ proc write_stage_reports {stage extra} {
                    [expr {double([$die dy]) / $dbu}]]
   close $summary
 }
+
+# cut layers of the technology LEF with their resistance in ohms
+proc cut_resistances {} {
+  set handle [open $::env(TECH_LEF)]
+  set text [read $handle]
+  close $handle
+  set cuts [dict create]
+  set layer ""
+  set is_cut 0
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line - layer]} {
+      set is_cut 0
+    } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+      set is_cut 1
+    } elseif {$is_cut && [regexp {^\s*RESISTANCE\s+([\d.]+)\s*;} $line - ohms]} {
+      dict set cuts $layer $ohms
+    }
+  }
+  if {[dict size $cuts] == 0} {
+    error "no cut resistance in $::env(TECH_LEF)"
+  }
+  return $cuts
+}

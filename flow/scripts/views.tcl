@@ -12,19 +12,10 @@ set name $::env(DESIGN_NAME)
 if {[file exists $::env(RESULTS_DIR)/$source.spef]} {
   # The platform's layer settings lower the vias to a tenth of the kit's resistance, and the
   # database keeps that, so the cuts get the technology LEF's values back before extraction.
+  source $::env(L0C_COMMON_TCL)
   set tech [[ord::get_db] getTech]
-  set handle [open $::env(TECH_LEF)]
-  set text [read $handle]
-  close $handle
-  set cuts 0
-  foreach {- layer body} [regexp -all -inline {\nLAYER (\S+)\s(.*?)\nEND \1} $text] {
-    if {[regexp {TYPE\s+CUT} $body] && [regexp {RESISTANCE\s+([\d.]+)\s*;} $body - ohms]} {
-      [$tech findLayer $layer] setResistance $ohms
-      incr cuts
-    }
-  }
-  if {$cuts == 0} {
-    error "no cut resistance in $::env(TECH_LEF)"
+  dict for {layer ohms} [cut_resistances] {
+    [$tech findLayer $layer] setResistance $ohms
   }
 
   # The extraction rules hold one nominal model. The slow corner takes its capacitance 12%
