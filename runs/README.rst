@@ -37,4 +37,7 @@ Run                    Level      Stage reached   WNS (ns)  TNS (ns)  Hold (ns) 
 ``eco-01``             l0c_quad   ECO sign-off    +0.470    0         +0.067     n/a       0      319,924
 ``eco-02``             l0c_quad   ECO sign-off    +0.550    0         +0.066     n/a       0      319,572
 ``eco-03``             l0c_quad   ECO sign-off    +0.586    0         +0.093     n/a       0      319,587
+``route-04``           l0c_top    GDS, timing     -0.066    -0.143    not read   0         0      278,681
+``route-04``           l0c_top    GDS, timing     +0.598    0         +0.062     0         0      285,942
+``route-04``           l0c_quad   GDS, F = 12     +1.238    0         +0.066     0         0      313,104
 =====================  =========  ==============  ========  ========  =========  ========  =====  ============
