@@ -349,21 +349,23 @@ Placed size
 
 The estimates counted the synthesized logic and registers but not what the
 layout adds. The planned size is therefore the placed count of the routed
-layouts of run route-03, taken in run size-01: 17,439 cells in the partition
-and 17,497 at the top, or 87,253 in the core with four partitions. Fill cells,
-the SRAMs and the placed partitions are not counted as cells.
+layouts of run route-04, taken by ``make cell-kinds``: 17,518 cells in the
+partition and 16,585 at the top, or 86,657 in the core with four partitions.
+Fill cells, the SRAMs and the placed partitions are not counted as cells.
 
-Synthesis at F = 12 gives 14,006 cells in the partition and 12,528 at the top.
+Synthesis at F = 12 gives 14,006 cells in the partition and 12,472 at the top.
 The scan swap exchanges flops for their scan twins one for one, so the 2,894
 and 2,434 registers keep their count. The layout removes the buffers of
-synthesis and some of its inverters (772 and 876 cells) and then adds the clock
+synthesis and some of its inverters (771 and 836 cells) and then adds the clock
 trees, the repair buffers, the hold delay cells, the port buffers, the tie cells
-and the antenna diodes. The repair buffers add the most (2,263 and 2,187). Each
+and the antenna diodes. The repair buffers add the most (2,340 and 2,858). Each
 tied pin gets a tie cell of its own, and 1,016 of the partition's 1,017 tie
-cells hold inputs of its SRAMs, BIST inputs above all. At the top the 1,129
-diodes at the partitions' pins and the 544 buffers of the TDC ports add 1,673
-cells. Repair also rebuilds a few gates under new names (logic remapped by
-repair).
+cells hold inputs of its SRAMs, BIST inputs above all. At the top the 544
+buffers of the TDC ports and their hold cells keep the port timing at the south
+edge. No diode is placed at the partitions' pins, since the partition's
+abstract carries the antenna areas of its pins and the repair places only the
+diodes that a rule needs (run edge-01). Repair also rebuilds a few gates under
+new names (logic remapped by repair).
 
 .. list-table::
    :header-rows: 1
@@ -374,13 +376,13 @@ repair).
      - Top
      - Core, 4 x partition + top
    * - Logic from synthesis
-     - 10,284
-     - 8,923
-     - 50,059
+     - 10,276
+     - 8,821
+     - 49,925
    * - Logic remapped by repair
-     - 43
-     - 286
-     - 458
+     - 75
+     - 408
+     - 708
    * - Registers, plain
      - 1
      - 10
@@ -398,49 +400,49 @@ repair).
      - 26
      - 50
    * - Clock tree buffers and inverters
-     - 600
-     - 728
-     - 3,128
-   * - Clock delay cells (``reg_clk``)
+     - 511
+     - 513
+     - 2,557
+   * - Clock delay cells
      - 0
-     - 4
-     - 4
+     - 2
+     - 2
    * - Repair buffers and inverters
-     - 2,263
-     - 2,187
-     - 11,239
+     - 2,340
+     - 2,858
+     - 12,218
    * - Hold delay cells
-     - 29
-     - 344
-     - 460
+     - 105
+     - 66
+     - 486
    * - Port buffers, TDC ports
      - 136
      - 544
      - 1,088
    * - Port buffers, other ports
      - 108
-     - 166
-     - 598
+     - 164
+     - 596
    * - Scan chain port buffers
      - 16
      - 8
      - 72
    * - Tie cells
      - 1,017
-     - 714
-     - 4,782
+     - 720
+     - 4,788
    * - Antenna diodes, partition pins
      - 0
-     - 1,129
-     - 1,129
+     - 0
+     - 0
    * - Antenna diodes, repair
-     - 43
-     - 3
-     - 175
+     - 34
+     - 20
+     - 156
    * - Placed cells
-     - 17,439
-     - 17,497
-     - 87,253
+     - 17,518
+     - 16,585
+     - 86,657
    * - SRAMs
      - 4
      - 2

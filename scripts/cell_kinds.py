@@ -39,6 +39,7 @@ OTHER_KINDS = [
 PREFIXES = [
     (r"scan_lockup_\d+$", "lockup"),
     (r"clkbuf_", "tree"),
+    (r"sram_clock\d+$", "tree"),
     (r"reg_clk_delay\d*$", "clock_delay"),
     (r"(rebuffer|fanout|load_slew|max_cap|wire|split)\d+$", "repair"),
     (r"hold\d+$", "hold"),
