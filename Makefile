@@ -14,8 +14,10 @@ ECO_QUAD_RTL := $(addprefix $(ECO_SRC)/,$(QUAD_RTL))
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/top_eco.mk
 include scripts/checks.mk
 include eco/eco.mk
+include scripts/handoff.mk
 
 # the flow starts from the synthesized netlists
 $(l0c_quad_RESULTS)/1_synth.odb: build/synth/l0c_quad/l0c_quad.v
@@ -26,21 +28,7 @@ $(l0c_top_RESULTS)/1_synth.odb: build/synth/l0c_top/l0c_top.v
 
 all: handoff
 
-# hand-off views of both levels: GDS, abstract, Liberty and parasitics for each corner, netlist
-# and constraints
-HANDOFF := build/handoff
-
-handoff: gds-quad gds-top views-quad views-top
-	for level in l0c_quad l0c_top; do \
-	  results=$(FLOW_BUILD)/$$level/results/ihp-sg13g2/$$level/base; \
-	  mkdir -p $(HANDOFF)/$$level; \
-	  cp $$results/6_final.gds $(HANDOFF)/$$level/$$level.gds; \
-	  cp $$results/6_final.v $(HANDOFF)/$$level/$$level.v; \
-	  cp $(FLOW_BUILD)/$$level/views/$$level.lef $(FLOW_BUILD)/$$level/views/$${level}_*.lib \
-	    $(FLOW_BUILD)/$$level/views/$${level}_*.spef $(HANDOFF)/$$level/; \
-	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/$$level/; \
-	done
-	ls -l $(HANDOFF)/*
+# hand-off views of both designs, in scripts/handoff.mk
 
 # testbench in Verilator, every run
 SIM_DIR ?= build/sim
@@ -122,9 +110,4 @@ ci:
 	$(MAKE) check-floorplan || failed="$$failed floorplan"; \
 	test -z "$$failed" || { echo "ci failed:$$failed"; exit 1; }
 
-# sign-off of every level, partition first, and the floorplan check on the placed and routed levels
-signoff: gds-quad gds-top
-	signoff run signoff/l0c_quad.toml
-	signoff run signoff/l0c_top.toml
-	$(MAKE) own-checks
-	$(MAKE) check-floorplan-quad check-floorplan-top check-floorplan-routed
+# sign-off of both designs, in scripts/handoff.mk

@@ -4,9 +4,16 @@ Brienz-L0C integration notes
 
 The core is a hard block with its pins on the south, north and west edges and a
 keep-out in its north-east corner for the chip's process and temperature
-monitor. Its outline is a 3:2 rectangle, estimated at 3.13 x 2.08 mm and fixed
-at RTL freeze from the measured cell area. Port budgets and protocols are given
-in the interface specification.
+monitor. Its outline is a 3:2 rectangle of 3,146.88 x 2,097.90 um, fixed at RTL
+freeze from the measured cell area. Port budgets and protocols are given in the
+interface specification.
+
+Two designs are handed off. The frozen design is the core as signed off at RTL
+freeze. The ECO design adds the TDC parity check of the interface
+specification, section Parity check, to the partitions. It is built as an ECO
+on the frozen layouts, so both designs have the same outline, pins, pin shapes,
+SRAM places and power grid, and the chip can take either without a change of
+floorplan.
 
 
 Clocks
@@ -61,6 +68,47 @@ arrival at the registers, with the core's own extraction (run ``clock-01``).
 In scan shift both ports carry the 25 MHz scan clock. ``tick40`` is a data input
 synchronous to ``clk``, not a clock.
 
+The insertion delay is the mean arrival of the rising edge at a level's own
+registers, counted from its clock port, with SRAMs and partitions left out at
+the top. The top's trees are balanced to the partitions' insertion delay, which
+the top's trunk adds to. Timed flat, the registers of both levels are clocked
+3.4 to 3.6 ns after the ``clk`` port at the slow corner on average. The figures
+below come from runs etop-01 (frozen design) and etop-02 (ECO partition), with
+the extracted parasitics of the hand-off views. The top's own figures are the
+same in both designs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Slow (ns)
+     - Typical (ns)
+     - Fast (ns)
+   * - ``clk`` at the top's registers
+     - 3.407
+     - 2.165
+     - 1.487
+   * - ``reg_clk`` at the top's registers
+     - 3.266
+     - 2.065
+     - 1.412
+   * - ``clk`` inside a partition, from its clock pin
+     - 2.271
+     - 1.414
+     - 0.944
+   * - ``clk`` inside an ECO partition, from its clock pin
+     - 2.285
+     - 1.422
+     - 0.948
+
+The port budgets of the interface specification count from the mean arrival of
+the clock at the core's registers, not from the clock port. A chip that times
+the core from its ports must therefore add the insertion delay to every input
+delay and take it from every output delay. The hand-off constraints do this
+with numbers for each corner (section Hand-off views), where the timer takes
+the late arrival at one reference register for the maximum delays and the
+early arrival for the minimum delays.
+
 
 Resets
 ======
@@ -110,10 +158,13 @@ Keep-out
 ========
 
 The keep-out is a square in the north-east corner with a side of one quarter of
-the outline's height, about 521 um at the estimated outline. The core places no
-cell in it and no wire on Metal1 to Metal5. The core's TopMetal1 and TopMetal2
-power straps are the only layout that crosses it. The monitor can use Metal1 to
-Metal4 there and bring its wiring out across the north or east edge of the core.
+the outline's height, 524.5 um. The core has a placement blockage and routing
+blockages on Metal1 to Metal4 over it, so it places no cell there and routes no
+wire on those layers. In the routed layouts of run etop-01 the only shapes over
+it are the core's TopMetal1 and TopMetal2 power straps, and no signal wire runs
+there on any layer. The monitor can use Metal1 to Metal4 there and bring its wiring
+out across the north or east edge of the core. Metal5 is not blocked, and the
+router could use it there in a later layout.
 
 The layout keeps out a square of whole rows, 525.42 um at the fixed outline
 (run ``edge-03``), which contains the specification's square. The core's abstract shows it as a
@@ -129,8 +180,26 @@ Power
 
 The core has one supply pair, VDD and VSS. The SRAMs' VDDARRAY is joined to VDD
 inside the core. The feed points are the ends of the core's TopMetal2 straps on
-its west and east sides and of its TopMetal1 straps on its north side. The
-chip's grid must join all of them. The static drop limit of 3% per rail is
+its west and east sides and of its TopMetal1 straps on its north side, on a
+pitch of 75.6 um for each rail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - North, TopMetal1
+     - West, TopMetal2
+     - East, TopMetal2
+   * - VDD
+     - 41, x = 51.40 to 3,075.40 um
+     - 28, y = 10.00 to 2,020.78 um
+     - 28, y = 10.00 to 2,020.78 um
+   * - VSS
+     - 42, x = 13.60 to 3,113.20 um
+     - 28, y = 17.38 to 2,058.58 um
+     - 28, y = 17.38 to 2,058.58 um
+
+The chip's grid must join all of them. The static drop limit of 3% per rail is
 shared inside the core, 1.0% in the partitions and 2.0% at the top, with the
 supply taken as ideal at the feed points. Any drop in the chip's grid up to the
 feed points belongs to the chip's budget. The power figure will come from the
@@ -168,8 +237,27 @@ Scan and test
 The core has eight scan chains. Chain k starts at ``scan_in[k]``, passes segment
 k of the top and then chain k of each partition from ``u_quad0`` to ``u_quad3``,
 and ends at ``scan_out[k]``. A lockup latch is placed wherever a chain changes
-clock tree. The chain lengths are known once the layout flow has stitched the
-chains, and they will be given with the hand-off views.
+clock tree. The chain lengths below are those of the frozen layouts, counted by
+the floorplan check on the routed layouts in run etop-01.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Top segment
+     - Each partition
+     - Whole chain
+   * - 0 to 6
+     - 303 flops
+     - 362 flops
+     - 1,751 flops
+   * - 7
+     - 303 flops
+     - 359 flops
+     - 1,739 flops
+
+The ECO design keeps these chains. The 68 flops that the ECO adds to each
+partition are on no chain (run etop-02).
 
 .. list-table::
    :header-rows: 1
@@ -203,41 +291,63 @@ functional mode.
 Hand-off views
 ==============
 
+``make handoff`` builds the views of both designs from a clean checkout, in
+``build/handoff/frozen`` and ``build/handoff/eco``. Each holds a folder for each
+level, ``l0c_quad`` and ``l0c_top``, the flat timing reports in ``flat``, and
+``manifest.txt`` with the commit and a checksum of every file. Corners are slow
+(1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C for the cells and
+-55 C for the SRAMs).
+
 .. list-table::
    :header-rows: 1
-   :widths: 20 40 40
+   :widths: 16 34 50
 
    * - View
      - Files
-     - Content
+     - Content and source
    * - Layout
-     - ``l0c_top.gds``, ``l0c_quad.gds``
-     - The core with the four partitions merged, and the partition alone
+     - ``LEVEL.gds``
+     - The routed layout with the SRAMs and, at the top, the partitions merged.
+       No metal fill.
    * - Abstract
-     - ``l0c_top.lef``, ``l0c_quad.lef``
-     - Outline, pins with their antenna areas, supply straps and obstructions,
-       with the keep-out
+     - ``LEVEL.lef``
+     - Outline, signal pins with their antenna areas, supply pins, and
+       obstructions on every routing layer over the outline, less the keep-out
+       on Metal1 to Metal4 at the top (section Keep-out)
    * - Timing
-     - ``l0c_top_slow.lib``, ``l0c_top_typ.lib``, ``l0c_top_fast.lib``, and
-       the same three of ``l0c_quad``
-     - Functional mode at the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and
-       fast (1.32 V, -40 C) corners
+     - ``LEVEL.slow.lib``, ``LEVEL.typ.lib``, ``LEVEL.fast.lib``
+     - Functional mode, one corner a session, from the routed database and its
+       own extraction at that corner (below), with the constraints less the
+       input driving cell. The top's views read the partition's view of the
+       same corner.
    * - Netlist
-     - ``l0c_top.v``, ``l0c_quad.v``
-     - Final netlists, the top with the partitions as ``l0c_quad`` instances
+     - ``LEVEL.v``
+     - The routed netlist without fill cells, the top with the partitions as
+       ``l0c_quad`` instances
    * - Parasitics
-     - ``l0c_top_slow.spef``, ``l0c_top_typ.spef``, ``l0c_top_fast.spef``, and
-       the same three of ``l0c_quad``
-     - The extraction that each timing view rests on
+     - ``LEVEL.slow.spef``, ``LEVEL.typ.spef``, ``LEVEL.fast.spef``
+     - Extracted from the routed layout with the kit's nominal rules, the slow
+       corner with capacitance 12% above nominal and the fast corner 12% below
    * - Constraints
-     - ``l0c_top.func.sdc``, ``l0c_top.shift.sdc``
-     - The core's constraints by mode, with the port budgets and the clock skew
-       bound
+     - ``LEVEL.MODE.CORNER.sdc`` for the modes ``func`` and ``shift``
+     - The committed constraints with the clock reference written out as
+       numbers for the corner, and the insertion delay in a comment
+   * - Budgets
+     - ``LEVEL.MODE.budgets.txt``
+     - Each port group with its clock and its minimum and maximum budget, as
+       the constraints give them, counted from the mean clock arrival
+   * - Flat timing
+     - ``flat/MODE_CORNER.rpt``
+     - Both levels linked flat at the slow and fast corners, with the worst
+       paths, the paths across the partition edge, the skew between registers
+       that exchange data, and the insertion delay of each level
 
-The views are built by ``make handoff``. Each Liberty view is
-written in a session of its own, from the constraints without the input driving
-cell of the slow library, so that the chip's drivers apply. Each rests on its own
-extraction of the routed level, made in that session:
+
+The views are built by ``make handoff``, for the frozen design in
+``build/handoff/frozen`` and for the ECO in ``build/handoff/eco``. Each Liberty
+view is written in a session of its own, from the constraints without the input
+driving cell of the slow library, so that the chip's drivers apply. Each rests on
+its own extraction of the routed level, made in that session:
 
 .. list-table::
    :header-rows: 1
@@ -270,3 +380,61 @@ cell inputs that its net reaches inside the level, and for each output pin the
 diffusion area of its driver and of any diode on its net. The build compares
 the abstract's areas with the routed layout and the kit's cell LEF, and stops
 on any difference.
+
+The constraints stand alone, without any other script. A timer reads them in the
+same way as the committed ones, with each reference to the clock tree replaced
+by a number. The maximum input delays add the late arrival at the reference
+register and the minimum ones its early arrival, and output delays take the
+same arrivals off. They still hold the flow's switch ``TEST_PINS_FREE``, under which
+the functional constraints leave the scan and test pins free. Before a file is
+handed off, OpenROAD reads it alone on the routed netlist and parasitics, and
+must give every port the worst setup and hold slack that the committed
+constraints give, within 0.2 ps, without a warning. In runs etop-01 and etop-02
+this held for all 261 partition ports and all 741 top ports of both designs, in
+both modes at the three corners.
+
+The partition's budgets, from its constraints, are given below. Its views are
+valid only with these budgets met at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - Budget (ns)
+   * - ``tdc_valid``, ``tdc_data``
+     - Input
+     - 0.0 to 3.3
+   * - ``close_*``, ``csr_clear``, ``csr_rd_addr``, ``csr_rd_valid``,
+       ``drain_ready``, ``rst_n``, ``scan_en``, ``scan_in``, ``test_mode``
+     - Input
+     - 0.0 to 3.5
+   * - ``csr_rd_ack``, ``csr_rd_data``, ``drain_*``, ``mark_*``, ``scan_out``
+     - Output
+     - 0.0 to 3.5
+   * - ``tdc_ready``
+     - Output
+     - 0.0 to 4.1
+
+
+What is not checked
+===================
+
+* The ECO design does not reach sign-off yet (run etop-02). Timed flat at the
+  slow corner, three TDC data inputs miss setup by up to 86 ps through the
+  parity check, and the skew across the partition edge is 361 ps against the
+  specification's 300 ps. The utilization of the core less the keep-out is
+  52.3% against a target of 52%, and the ECO's new flops are on no scan chain.
+  Its bench, power and drop are not judged, since the bench does not know the
+  parity check yet.
+* The abstracts obstruct the keep-out on every layer, although the monitor may
+  use Metal1 to Metal4 there. The chip must cut the obstruction back over the
+  keep-out until an abstract with the opening is written.
+* The Liberty views are not compared with the layouts that they come from, and
+  sign-off times the top by the partition's view. Flat timing across both
+  levels is the project's own check, on its own extraction.
+* Flat timing runs at the slow and fast corners only. The typical views and
+  parasitics are not timed flat.
+* The chip's own fill, and its effect on the core's timing, are not analysed.
+* The 100 ps bound on the skew between the ``clk`` and ``reg_clk`` ports is an
+  assumption of the constraints and cannot be checked inside the core.

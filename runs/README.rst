@@ -40,4 +40,8 @@ Run                    Level      Stage reached   WNS (ns)  TNS (ns)  Hold (ns) 
 ``route-04``           l0c_top    GDS, timing     -0.066    -0.143    not read   0         0      278,681
 ``route-04``           l0c_top    GDS, timing     +0.598    0         +0.062     0         0      285,942
 ``route-04``           l0c_quad   GDS, F = 12     +1.238    0         +0.066     0         0      313,104
+``etop-01``            l0c_top    ECO, stand-in   +0.378    0         +0.075     n/a       0      290,389
+``etop-01``            both       make signoff    +0.373    0         +0.063     n/a       0      n/a
+``etop-02``            l0c_top    ECO sign-off    +0.146    0         +0.063     n/a       0      290,389
+``etop-02``            both       ECO flat        -0.086    -0.116    +0.063     n/a       n/a    n/a
 =====================  =========  ==============  ========  ========  =========  ========  =====  ============

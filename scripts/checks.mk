@@ -14,6 +14,7 @@ CHECKS_STAGE ?= 6_final
 CHECKS_QUAD_DEF ?= $(l0c_quad_RESULTS)/$(CHECKS_STAGE).def
 CHECKS_TOP_DEF ?= $(l0c_top_RESULTS)/$(CHECKS_STAGE).def
 CHECKS_QUAD_LEF ?= $(QUAD_VIEWS)/l0c_quad.lef
+CHECKS_QUAD_LIB ?= $(QUAD_VIEWS)/l0c_quad_slow.lib
 ifeq ($(CHECKS_STAGE),3_place)
 CHECKS_PARASITICS := estimated
 CHECKS_CLOCKS := ideal
@@ -68,7 +69,7 @@ $(CHECKS_DIR)/views/l0c_quad/source: $(CHECKS_QUAD_COPY) scripts/level_views.tcl
 	$(call checks_views,$(CHECKS_QUAD_COPY),$(@D),,)
 
 $(CHECKS_DIR)/views/l0c_top/source: $(CHECKS_TOP_COPY) $(CHECKS_LEF_COPY) scripts/level_views.tcl
-	$(call checks_views,$(CHECKS_TOP_COPY),$(@D),$(CHECKS_LEF_COPY),$(QUAD_VIEWS)/l0c_quad_slow.lib)
+	$(call checks_views,$(CHECKS_TOP_COPY),$(@D),$(CHECKS_LEF_COPY),$(CHECKS_QUAD_LIB))
 
 CHECKS_VIEWS := $(CHECKS_DIR)/views/l0c_quad/source $(CHECKS_DIR)/views/l0c_top/source
 

@@ -17,9 +17,10 @@ if {$::env(CHECK_PARASITICS) eq "extracted"} {
   define_process_corner -ext_model_index 0 nominal
   extract_parasitics -ext_model_file $::env(CHECK_RC_RULES)
 
-  # The rules hold one nominal model. The slow corner takes capacitance 12% above it and the
-  # fast corner 12% below, the spread that sign-off applies to the same rules. Each factor
-  # scales the extracted values, not the last adjusted ones.
+  # The rules hold one nominal model, which the typical corner takes. The slow corner takes
+  # capacitance 12% above it and the fast corner 12% below, the spread that sign-off applies
+  # to the same rules. Each factor scales the extracted values, not the last adjusted ones.
+  write_spef $out/typ.spef
   adjust_rc -cc_factor 1.12 -gndc_factor 1.12
   write_spef $out/slow.spef
   adjust_rc -cc_factor 0.88 -gndc_factor 0.88
@@ -29,6 +30,7 @@ if {$::env(CHECK_PARASITICS) eq "extracted"} {
   source $::env(CHECK_RC_SETTINGS)
   estimate_parasitics -placement -spef_file $out/slow.spef
   file copy -force $out/slow.spef $out/fast.spef
+  file copy -force $out/slow.spef $out/typ.spef
 } else {
   error "CHECK_PARASITICS is extracted or estimated, not $::env(CHECK_PARASITICS)"
 }

@@ -1,0 +1,4 @@
+# a layout database as DEF, with its routing blockages
+
+read_db $::env(LAYOUT_DB)
+write_def $::env(LAYOUT_DEF)
