@@ -267,10 +267,13 @@ $(ECO_VIEWS)/l0c_quad.sdc: $(ECO_RESULTS)/6_final.odb
 	grep -v '^set_driving_cell' $(ECO_RESULTS)/6_final.sdc > $@
 
 $(ECO_VIEWS)/l0c_quad_%.lib: $(ECO_VIEWS)/l0c_quad.sdc $(FLOW_DIR)/scripts/views.tcl
+	rm -f $@
 	$(eco_orfs) CORNERS=$* VIEW_SDC=$< VIEW_DIR=$(ECO_VIEWS) VIEW_SOURCE=6_final \
 	  RUN_SCRIPT=$(FLOW_DIR)/scripts/views.tcl RUN_LOG_NAME_STEM=views_$* run
+	test -s $@
 
-$(ECO_VIEWS)/l0c_quad.lef: $(ECO_VIEWS)/l0c_quad_slow.lib
+$(ECO_VIEWS)/l0c_quad.lef: $(ECO_VIEWS)/l0c_quad_slow.lib $(FLOW_DIR)/scripts/finish_abstract.py
+	$(FINISH_ABSTRACT) $(ECO_VIEWS)/l0c_quad_raw.lef $(ECO_RESULTS)/6_final.def $(KIT_LEFS) --out $@
 
 ECO_VIEW_FILES := $(ECO_VIEWS)/l0c_quad.lef $(ECO_VIEWS)/l0c_quad_slow.lib $(ECO_VIEWS)/l0c_quad_typ.lib \
   $(ECO_VIEWS)/l0c_quad_fast.lib

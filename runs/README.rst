@@ -44,4 +44,6 @@ Run                    Level      Stage reached   WNS (ns)  TNS (ns)  Hold (ns) 
 ``etop-01``            both       make signoff    +0.373    0         +0.063     n/a       0      n/a
 ``etop-02``            l0c_top    ECO sign-off    +0.146    0         +0.063     n/a       0      290,389
 ``etop-02``            both       ECO flat        -0.086    -0.116    +0.063     n/a       n/a    n/a
+``signoff-06``         l0c_quad   sign-off PASS   +1.293    0         +0.062     n/a       0      313,104
+``signoff-06``         l0c_top    sign-off PASS   +0.598    0         +0.062     n/a       0      285,942
 =====================  =========  ==============  ========  ========  =========  ========  =====  ============

@@ -2,18 +2,18 @@ name,figure,value
 l0c_quad,bench_close_latency_cycles,18
 l0c_quad,bench_cycles,14668
 l0c_quad,bench_primitives_per_kcycle,999
-l0c_quad,cell_area_um2,310059
+l0c_quad,cell_area_um2,313104
 l0c_quad,core_area_um2,1.07336e+06
 l0c_quad,die_area_um2,1.08048e+06
 l0c_quad,excepted_endpoints,0
 l0c_quad,exceptions,4
-l0c_quad,hold_slack_ns,0.092876
+l0c_quad,hold_slack_ns,0.061744
 l0c_quad,period_ns,7.5
-l0c_quad,power_mw,20.741
-l0c_quad,setup_slack_ns,0.783886
+l0c_quad,power_mw,20.5113
+l0c_quad,setup_slack_ns,1.29262
 l0c_quad,synth_cells,14006
 l0c_quad,timed_endpoints,17780
-l0c_quad,wire_length_um,957251
+l0c_quad,wire_length_um,945054
 l0c_quad_eco,cell_area_um2,319587
 l0c_quad_eco,core_area_um2,1.07336e+06
 l0c_quad_eco,die_area_um2,1.08048e+06
@@ -29,16 +29,16 @@ l0c_quad_eco,wire_length_um,1.0003e+06
 l0c_top,bench_close_latency_cycles,18
 l0c_top,bench_cycles,14668
 l0c_top,bench_primitives_per_kcycle,999
-l0c_top,cell_area_um2,290389
+l0c_top,cell_area_um2,285942
 l0c_top,core_area_um2,6.57805e+06
 l0c_top,die_area_um2,6.60184e+06
 l0c_top,excepted_endpoints,8
 l0c_top,exceptions,8
-l0c_top,hold_slack_ns,0.063236
+l0c_top,hold_slack_ns,0.062363
 l0c_top,max_delays_ns,3
 l0c_top,period_ns,7.5
-l0c_top,power_mw,108.662
-l0c_top,setup_slack_ns,0.3734
-l0c_top,synth_cells,12528
+l0c_top,power_mw,106.863
+l0c_top,setup_slack_ns,0.597811
+l0c_top,synth_cells,12472
 l0c_top,timed_endpoints,12530
-l0c_top,wire_length_um,1.29389e+06
+l0c_top,wire_length_um,1.30521e+06
