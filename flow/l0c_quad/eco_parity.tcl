@@ -125,9 +125,19 @@ proc add_gate {cell name inputs {location {}}} {
   error "$cell has no output"
 }
 
-proc add_flop {name q_name d location} {
-  set inst [add_cell sg13g2_dfrbpq_1 $name [expr {$d eq "" ? {} : [list D $d]}] $location]
-  [$inst findITerm Q] connect [new_net $q_name]
+# a new scan register, which joins the scan chain of a neighbour just ahead of it
+proc add_flop {name q_name d location neighbour} {
+  set neighbour_scan_in [$neighbour findITerm SCD]
+  if {$neighbour_scan_in eq "NULL" || [$neighbour_scan_in getNet] eq "NULL"} {
+    error "[$neighbour getName] is on no scan chain"
+  }
+  set inst [add_cell sg13g2_sdfrbpq_1 $name [expr {$d eq "" ? {} : [list D $d]}] $location]
+  set q [new_net $q_name]
+  [$inst findITerm Q] connect $q
+  [$inst findITerm SCD] connect [$neighbour_scan_in getNet]
+  [$inst findITerm SCE] connect [[$neighbour findITerm SCE] getNet]
+  $neighbour_scan_in disconnect
+  $neighbour_scan_in connect $q
   lappend ::registers $inst
   return $inst
 }
@@ -430,7 +440,8 @@ for {set board 0} {$board < 4} {incr board} {
   }
 
   set event_d [add_gate sg13g2_and3_1 parity_board${board}_event [list A $valid B $ready C $even]]
-  set event_flop [add_flop "$check.parity_event\$_DFF_PN0_" "$check.parity_event" $event_d [centre $ready_flop]]
+  set event_flop [add_flop "$check.parity_event\$_DFF_PN0_" "$check.parity_event" $event_d [centre $ready_flop] \
+    $ready_flop]
   join_trees [list $event_flop] $ready_flop board$board
   set parity_event($board) [pin_net $event_flop Q]
   puts "board $board: parity over 32 inputs, [llength $moved] valid loads moved to the good valid"
@@ -445,7 +456,8 @@ for {set board 0} {$board < 4} {incr board} {
   set count {}
   for {set bit 0} {$bit < 16} {incr bit} {
     set name [esc "u_csr.parity_count\[$board\]\[$bit\]"]
-    set flop [add_flop "$name\$_DFFE_PN0P_" $name {} [centre [lindex $neighbours $bit]]]
+    set flop [add_flop "$name\$_DFFE_PN0P_" $name {} [centre [lindex $neighbours $bit]] \
+      [lindex $neighbours $bit]]
     lappend flops $flop
     lappend count [pin_net $flop Q]
   }
