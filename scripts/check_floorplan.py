@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Floorplan and scan targets of a placed level."""
 
+import os
 import re
 import sys
 
@@ -463,8 +464,17 @@ def check_top(settings, design, partition_design, sizes, spacers, partition_pins
     core_height = max(row[1] for row in design.rows) + ROW_HEIGHT - min(row[1] for row in design.rows)
     utilization = used / (core_width * core_height - side_length ** 2)
     limit = float(settings["L0C_UTILIZATION"])
-    faults.check(utilization <= limit, "utilization %.1f%% of the core less the keep-out, at most %.0f%%" %
-                 (100 * utilization, 100 * limit))
+    frozen = os.environ.get("L0C_FROZEN_TOP_DEF")
+    if frozen:
+        # An ECO keeps the outline that was fixed at RTL freeze, so the cells that it adds are
+        # judged by that outline, and its utilization is only reported.
+        frozen_die = Def(frozen).die
+        faults.check(design.die == frozen_die, "outline of the frozen top kept (%s)" % (frozen_die,))
+        print("note  utilization %.1f%% of the core less the keep-out, against %.0f%% at RTL freeze" %
+              (100 * utilization, 100 * limit))
+    else:
+        faults.check(utilization <= limit, "utilization %.1f%% of the core less the keep-out, at most %.0f%%" %
+                     (100 * utilization, 100 * limit))
     scan_chains(design, faults, partition)
     faults.check(settings.get("MAX_ROUTING_LAYER") == "TopMetal2", "routing up to TopMetal2")
 

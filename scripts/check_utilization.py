@@ -38,6 +38,7 @@ def main():
     parser.add_argument("--partition", required=True, help="the partition's DEF")
     parser.add_argument("--partition-name", default="l0c_quad")
     parser.add_argument("--target", type=float, default=0.52)
+    parser.add_argument("--frozen-top", help="the frozen design's top DEF, whose outline an ECO keeps")
     parser.add_argument("lefs", nargs="+")
     arguments = parser.parse_args()
 
@@ -87,8 +88,15 @@ def main():
     check(copies == 4, "four partitions in the top (%d)" % copies)
     check(abs(width - ASPECT * height) <= TOLERANCE_UM, "outline %.2f x %.2f um is 3:2 within %.1f um" % (
         width, height, TOLERANCE_UM))
-    check(utilization <= arguments.target + 0.0005, "utilization %.1f%% of the core less the keep-out, at most %.0f%%" % (
-        100 * utilization, 100 * arguments.target))
+    if arguments.frozen_top:
+        # an ECO keeps the outline fixed at RTL freeze, so its utilization is only reported
+        frozen_die = Def(arguments.frozen_top).die
+        check(top.die == frozen_die, "outline of the frozen top kept (%s)" % (frozen_die,))
+        print("note  utilization %.1f%% of the core less the keep-out, against %.0f%% at RTL freeze" % (
+            100 * utilization, 100 * arguments.target))
+    else:
+        check(utilization <= arguments.target + 0.0005, "utilization %.1f%% of the core less the keep-out, at most %.0f%%" % (
+            100 * utilization, 100 * arguments.target))
     if utilization < arguments.target - 0.01:
         print("note  the outline is larger than the target gives, as where the partition row sets its width")
     print("%d faults" % faults)

@@ -146,8 +146,10 @@ scan-flush-fails: $(CHECKS_SCAN_SOURCES)
 	! $(call scan_run,$(CHECKS_DIR)/cases/scan,l0c_quad,tests/cases/scan_broken_chain.v)
 
 # utilization and outline of the routed levels
+CHECKS_UTILIZATION_ARGS ?=
 check-utilization: $(CHECKS_QUAD_COPY) $(CHECKS_TOP_COPY) $(CHECKS_LEF_COPY)
 	$(CHECKS_PYTHON) scripts/check_utilization.py --top $(CHECKS_TOP_COPY) --partition $(CHECKS_QUAD_COPY) \
+	  $(CHECKS_UTILIZATION_ARGS) \
 	  $(CHECKS_LEFS) $(CHECKS_LEF_COPY)
 
 utilization-fails:

@@ -23,7 +23,8 @@ ECO_DESIGN_VARS = HANDOFF_DESIGN=eco CHECKS_DIR=$(ECO_CHECKS_DIR) \
   CHECKS_QUAD_DEF=$(ECO_QUAD_RESULTS)/6_final.def CHECKS_TOP_DEF=$(ECO_TOP_RESULTS)/6_final.def \
   CHECKS_QUAD_LEF=$(ECO_QUAD_VIEWS)/l0c_quad.lef CHECKS_QUAD_LIB=$(ECO_QUAD_VIEWS)/l0c_quad_slow.lib \
   HANDOFF_QUAD_RESULTS=$(ECO_QUAD_RESULTS) HANDOFF_TOP_RESULTS=$(ECO_TOP_RESULTS) \
-  HANDOFF_QUAD_VIEWS=$(ECO_QUAD_VIEWS) HANDOFF_TOP_VIEWS=$(ECO_TOP_VIEWS)
+  HANDOFF_QUAD_VIEWS=$(ECO_QUAD_VIEWS) HANDOFF_TOP_VIEWS=$(ECO_TOP_VIEWS) \
+  CHECKS_UTILIZATION_ARGS=--frozen-top=$(l0c_top_RESULTS)/6_final.def
 eco_design = $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) $(ECO_DESIGN_VARS)
 
 # constraints that stand alone
@@ -69,8 +70,11 @@ handoff-sdc-fails: $(HANDOFF_WORK)/l0c_quad.func.slow.sdc
 	cp $(HANDOFF_WORK)/l0c_quad.func.slow.ports $(HANDOFF_WORK)/cases/port_reference.ports
 	! $(call handoff_session,l0c_quad,func,slow,$(HANDOFF_WORK)/cases/port_reference.sdc.part,handoff_check)
 
-# the new checks, each seen to fail on its bad input
-OWN_CHECKS_FAIL += handoff-sdc-fails top-eco-fails
+# the new checks, each seen to fail on its bad input; an ECO must keep the frozen outline
+OWN_CHECKS_FAIL += handoff-sdc-fails top-eco-fails utilization-eco-fails
+utilization-eco-fails: $(CHECKS_QUAD_COPY) $(CHECKS_TOP_COPY) $(CHECKS_LEF_COPY)
+	! $(CHECKS_PYTHON) scripts/check_utilization.py --top $(CHECKS_TOP_COPY) --partition $(CHECKS_QUAD_COPY) \
+	  --frozen-top tests/cases/utilization_wide_top.def $(CHECKS_LEFS) $(CHECKS_LEF_COPY)
 
 # every view of one design
 handoff_views_l0c_quad = $(HANDOFF_QUAD_VIEWS)
@@ -132,8 +136,9 @@ check-floorplan-routed: $(l0c_quad_RESULTS)/6_final.blocked.def $(l0c_top_RESULT
 	  $(l0c_quad_RESULTS)/6_final.blocked.def $(KIT_LEFS) $(QUAD_VIEWS)/l0c_quad.lef && test $$status -eq 0
 
 check-floorplan-eco: $(ECO_QUAD_RESULTS)/6_final.blocked.def $(ECO_TOP_RESULTS)/6_final.blocked.def \
-    $(ECO_QUAD_VIEWS)/l0c_quad.lef
+    $(ECO_QUAD_VIEWS)/l0c_quad.lef $(l0c_top_RESULTS)/6_final.blocked.def
 	$(CHECK_FLOORPLAN) quad $(FLOW_DIR)/l0c_quad/config.mk $(ECO_QUAD_RESULTS)/6_final.blocked.def $(KIT_LEFS); status=$$?; \
+	L0C_FROZEN_TOP_DEF=$(l0c_top_RESULTS)/6_final.blocked.def \
 	$(CHECK_FLOORPLAN) top $(FLOW_DIR)/l0c_top/config.mk $(ECO_TOP_RESULTS)/6_final.blocked.def \
 	  $(ECO_QUAD_RESULTS)/6_final.blocked.def $(KIT_LEFS) $(ECO_QUAD_VIEWS)/l0c_quad.lef && test $$status -eq 0
 
@@ -173,5 +178,5 @@ signoff:
 	done; \
 	test -z "$$failed" || { echo "signoff failed:$$failed"; exit 1; }
 
-.PHONY: handoff handoff-frozen handoff-eco handoff-design handoff-sdc-fails check-flat-timing-eco \
+.PHONY: handoff handoff-frozen handoff-eco handoff-design handoff-sdc-fails check-flat-timing-eco utilization-eco-fails \
   check-floorplan-routed check-floorplan-eco own-checks-eco signoff
