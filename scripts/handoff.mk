@@ -121,19 +121,13 @@ handoff: handoff-frozen handoff-eco
 check-flat-timing-eco:
 	$(eco_design) check-flat-timing check-clock-skew
 
-# the floorplan rules on the routed layouts
-# The flow's final DEF leaves out the routing blockages, over the keep-out too, so the check reads
-# a DEF written from the final database.
+# the floorplan rules on the routed ECO layouts
+# The ECO stages' final DEF leaves out the routing blockages, over the keep-out too, so the check
+# reads a DEF written from the final database.
 %/6_final.blocked.def: %/6_final.odb $(FLOW_DIR)/scripts/write_def.tcl
 	LAYOUT_DB=$< LAYOUT_DEF=$@.part $(OPENROAD_EXE) -no_init -exit $(FLOW_DIR)/scripts/write_def.tcl \
 	  > $(@:.def=.log) 2>&1 || { tail -20 $(@:.def=.log); exit 1; }
 	mv $@.part $@
-
-check-floorplan-routed: $(l0c_quad_RESULTS)/6_final.blocked.def $(l0c_top_RESULTS)/6_final.blocked.def \
-    $(QUAD_VIEWS)/l0c_quad.lef
-	$(CHECK_FLOORPLAN) quad $(FLOW_DIR)/l0c_quad/config.mk $(l0c_quad_RESULTS)/6_final.blocked.def $(KIT_LEFS); status=$$?; \
-	$(CHECK_FLOORPLAN) top $(FLOW_DIR)/l0c_top/config.mk $(l0c_top_RESULTS)/6_final.blocked.def \
-	  $(l0c_quad_RESULTS)/6_final.blocked.def $(KIT_LEFS) $(QUAD_VIEWS)/l0c_quad.lef && test $$status -eq 0
 
 check-floorplan-eco: $(ECO_QUAD_RESULTS)/6_final.blocked.def $(ECO_TOP_RESULTS)/6_final.blocked.def \
     $(ECO_QUAD_VIEWS)/l0c_quad.lef $(l0c_top_RESULTS)/6_final.blocked.def
