@@ -41,41 +41,18 @@ hold. The paths between the two clocks inside the core do not appear in its
 Liberty view, so chip timing cannot check them, and the bound must be met by the
 chip's clock distribution.
 
-The clock reaches the core's registers some time after its ports, and the
-chip's clock tree must allow for this insertion delay. The table gives the mean
-arrival at the registers, with the core's own extraction (run ``clock-01``).
-
-.. list-table::
-   :header-rows: 1
-
-   * - Clock
-     - Registers
-     - Slow corner
-     - Fast corner
-   * - ``clk``
-     - top level
-     - 1.98 ns
-     - 0.82 ns
-   * - ``clk``
-     - partitions
-     - 1.89 to 1.91 ns
-     - 0.85 to 0.87 ns
-   * - ``reg_clk``
-     - top level
-     - 1.87 ns
-     - 0.80 ns
-
 In scan shift both ports carry the 25 MHz scan clock. ``tick40`` is a data input
 synchronous to ``clk``, not a clock.
 
-The insertion delay is the mean arrival of the rising edge at a level's own
-registers, counted from its clock port, with SRAMs and partitions left out at
-the top. The top's trees are balanced to the partitions' insertion delay, which
-the top's trunk adds to. Timed flat, the registers of both levels are clocked
-3.4 to 3.6 ns after the ``clk`` port at the slow corner on average. The figures
-below come from runs etop-01 (frozen design) and etop-02 (ECO partition), with
-the extracted parasitics of the hand-off views. The top's own figures are the
-same in both designs.
+The clock reaches the core's registers some time after its ports, and the
+chip's clock tree must allow for this insertion delay. It is the mean arrival
+of the rising edge at a level's own registers, counted from its clock port,
+with SRAMs and partitions left out at the top. The top's trees are balanced to
+the partitions' insertion delay, which the top's trunk adds to. The figures
+come from the hand-off constraints of the frozen layouts of run ``route-04``
+(``make handoff``), with the extraction of each corner. The ECO partition's
+figures are given with its hand-off constraints, and differ from the frozen
+partition's by a few picoseconds.
 
 .. list-table::
    :header-rows: 1
@@ -85,21 +62,17 @@ same in both designs.
      - Typical (ns)
      - Fast (ns)
    * - ``clk`` at the top's registers
-     - 3.407
-     - 2.165
-     - 1.487
+     - 2.096
+     - 1.307
+     - 0.854
    * - ``reg_clk`` at the top's registers
-     - 3.266
-     - 2.065
-     - 1.412
+     - 1.867
+     - 1.185
+     - 0.813
    * - ``clk`` inside a partition, from its clock pin
-     - 2.271
-     - 1.414
-     - 0.944
-   * - ``clk`` inside an ECO partition, from its clock pin
-     - 2.285
-     - 1.422
-     - 0.948
+     - 1.301
+     - 0.840
+     - 0.576
 
 The port budgets of the interface specification count from the mean arrival of
 the clock at the core's registers, not from the clock port. A chip that times
@@ -237,27 +210,68 @@ Scan and test
 The core has eight scan chains. Chain k starts at ``scan_in[k]``, passes segment
 k of the top and then chain k of each partition from ``u_quad0`` to ``u_quad3``,
 and ends at ``scan_out[k]``. A lockup latch is placed wherever a chain changes
-clock tree. The chain lengths below are those of the frozen layouts, counted by
-the floorplan check on the routed layouts in run etop-01.
+clock tree. The chain lengths below were counted by the floorplan check on the
+routed layouts of run ``route-04`` and of the ECO (run ``eco-04``). The ECO's
+68 new registers in each partition are scan flops, each joined to the chain of
+the register beside which it is placed, so the ECO lengthens some chains.
 
 .. list-table::
    :header-rows: 1
 
-   * - Chains
+   * - Chain
      - Top segment
-     - Each partition
-     - Whole chain
-   * - 0 to 6
-     - 303 flops
-     - 362 flops
-     - 1,751 flops
+     - Each partition, frozen
+     - Whole chain, frozen
+     - Each partition, ECO
+     - Whole chain, ECO
+   * - 0
+     - 303
+     - 362
+     - 1,751
+     - 363
+     - 1,755
+   * - 1
+     - 303
+     - 362
+     - 1,751
+     - 363
+     - 1,755
+   * - 2
+     - 303
+     - 362
+     - 1,751
+     - 362
+     - 1,751
+   * - 3
+     - 303
+     - 362
+     - 1,751
+     - 364
+     - 1,759
+   * - 4
+     - 303
+     - 362
+     - 1,751
+     - 362
+     - 1,751
+   * - 5
+     - 303
+     - 362
+     - 1,751
+     - 362
+     - 1,751
+   * - 6
+     - 303
+     - 362
+     - 1,751
+     - 371
+     - 1,787
    * - 7
-     - 303 flops
-     - 359 flops
-     - 1,739 flops
-
-The ECO design keeps these chains. The 68 flops that the ECO adds to each
-partition are on no chain (run etop-02).
+     - 303
+     - 359
+     - 1,739
+     - 414
+     - 1,959
 
 .. list-table::
    :header-rows: 1
