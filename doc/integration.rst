@@ -133,11 +133,12 @@ Keep-out
 The keep-out is a square in the north-east corner with a side of one quarter of
 the outline's height, 524.5 um. The core has a placement blockage and routing
 blockages on Metal1 to Metal4 over it, so it places no cell there and routes no
-wire on those layers. In the routed layouts of run etop-01 the only shapes over
-it are the core's TopMetal1 and TopMetal2 power straps, and no signal wire runs
-there on any layer. The monitor can use Metal1 to Metal4 there and bring its wiring
-out across the north or east edge of the core. Metal5 is not blocked, and the
-router could use it there in a later layout.
+wire on those layers. The keep-out check of run ``checks-03`` found no cell and
+no Metal1 to Metal4 shape there in the routed layouts of either design. The
+monitor can use Metal1 to Metal4 there and bring its wiring out across the
+north or east edge of the core. Metal5 is not blocked in the layout, so a later
+layout could route over the monitor on Metal5, which the abstract still
+obstructs.
 
 The layout keeps out a square of whole rows, 525.42 um at the fixed outline
 (run ``edge-03``), which contains the specification's square. The core's abstract shows it as a
@@ -434,21 +435,21 @@ valid only with these budgets met at the top.
 What is not checked
 ===================
 
-* The ECO design does not reach sign-off yet (run etop-02). Timed flat at the
-  slow corner, three TDC data inputs miss setup by up to 86 ps through the
-  parity check, and the skew across the partition edge is 361 ps against the
-  specification's 300 ps. The utilization of the core less the keep-out is
-  52.3% against a target of 52%, and the ECO's new flops are on no scan chain.
-  Its bench, power and drop are not judged, since the bench does not know the
-  parity check yet.
-* The abstracts obstruct the keep-out on every layer, although the monitor may
-  use Metal1 to Metal4 there. The chip must cut the obstruction back over the
-  keep-out until an abstract with the opening is written.
 * The Liberty views are not compared with the layouts that they come from, and
   sign-off times the top by the partition's view. Flat timing across both
-  levels is the project's own check, on its own extraction.
+  levels is the project's own check, on its own extraction (runs ``checks-03``
+  for both designs).
 * Flat timing runs at the slow and fast corners only. The typical views and
   parasitics are not timed flat.
-* The chip's own fill, and its effect on the core's timing, are not analysed.
+* The kit's extra DRC rules were run on the partitions of both designs and in
+  a separate run on the frozen top (``drcx-01``). The ECO top was judged by the
+  main rules.
+* Density is not checked, since the core is handed off without fill, and the
+  chip's fill and its effect on the core's timing are not analysed.
+* Antenna values in the abstracts are checked against the layout, and the top's
+  antenna check reads them, but the chip's own wires to the core's pins are the
+  chip's to check.
 * The 100 ps bound on the skew between the ``clk`` and ``reg_clk`` ports is an
   assumption of the constraints and cannot be checked inside the core.
+* The SRAMs have no test access. The ECO's parity logic is on the scan chains,
+  but no test patterns were generated for either design.

@@ -14,18 +14,22 @@ l0c_quad,setup_slack_ns,1.29262
 l0c_quad,synth_cells,14006
 l0c_quad,timed_endpoints,17780
 l0c_quad,wire_length_um,945054
-l0c_quad_eco,cell_area_um2,319587
+l0c_quad_eco,bench_close_latency_cycles,18
+l0c_quad_eco,bench_cycles,14668
+l0c_quad_eco,bench_primitives_per_kcycle,999
+l0c_quad_eco,cell_area_um2,323754
 l0c_quad_eco,core_area_um2,1.07336e+06
 l0c_quad_eco,die_area_um2,1.08048e+06
-l0c_quad_eco,eco_changed_cells,572
+l0c_quad_eco,eco_changed_cells,592
 l0c_quad_eco,excepted_endpoints,0
 l0c_quad_eco,exceptions,4
-l0c_quad_eco,hold_slack_ns,0.093458
+l0c_quad_eco,hold_slack_ns,0.050665
 l0c_quad_eco,period_ns,7.5
-l0c_quad_eco,setup_slack_ns,0.585896
+l0c_quad_eco,power_mw,21.0995
+l0c_quad_eco,setup_slack_ns,0.837158
 l0c_quad_eco,synth_cells,14610
-l0c_quad_eco,timed_endpoints,18052
-l0c_quad_eco,wire_length_um,1.0003e+06
+l0c_quad_eco,timed_endpoints,18188
+l0c_quad_eco,wire_length_um,995059
 l0c_top,bench_close_latency_cycles,18
 l0c_top,bench_cycles,14668
 l0c_top,bench_primitives_per_kcycle,999
@@ -42,3 +46,19 @@ l0c_top,setup_slack_ns,0.597811
 l0c_top,synth_cells,12472
 l0c_top,timed_endpoints,12530
 l0c_top,wire_length_um,1.30521e+06
+l0c_top_eco,bench_close_latency_cycles,18
+l0c_top_eco,bench_cycles,14668
+l0c_top_eco,bench_primitives_per_kcycle,999
+l0c_top_eco,cell_area_um2,285942
+l0c_top_eco,core_area_um2,6.57805e+06
+l0c_top_eco,die_area_um2,6.60184e+06
+l0c_top_eco,excepted_endpoints,8
+l0c_top_eco,exceptions,8
+l0c_top_eco,hold_slack_ns,0.062363
+l0c_top_eco,max_delays_ns,3
+l0c_top_eco,period_ns,7.5
+l0c_top_eco,power_mw,109.218
+l0c_top_eco,setup_slack_ns,0.208147
+l0c_top_eco,synth_cells,12472
+l0c_top_eco,timed_endpoints,12530
+l0c_top_eco,wire_length_um,1.30521e+06
