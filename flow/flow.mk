@@ -67,7 +67,7 @@ $(1)_REPORTS := $(FLOW_BUILD)/$(1)/reports/ihp-sg13g2/$(1)/base
 
 $$($(1)_STAMPS)/%.digest: FORCE
 	@mkdir -p $$(@D)
-	@$$(call orfs,$(1)) print-ISSUE_VARIABLES | $(PYTHON3) $(FLOW_DIR)/stage_digest.py $$* $$@
+	@$$(call orfs,$(1)) print-ISSUE_VARIABLES | L0C_BUILD_DIR=$(PROJECT_DIR)/build $(PYTHON3) $(FLOW_DIR)/stage_digest.py $$* $$@
 
 $(foreach step,$(FLOW_STEPS),$(call step_rule,$(1),$(step))
 )

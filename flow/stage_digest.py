@@ -34,14 +34,29 @@ def stage_table():
             for name, entry in table.items() if isinstance(entry, dict)}
 
 
+# Files that the build writes are left to make's own prerequisites. Hashed here, a netlist that
+# did not yet exist when a clean build first took the digest would change it at the next call,
+# and the stage and all after it would be built again behind a finished sign-off run.
+BUILD = os.environ.get("L0C_BUILD_DIR")
+
+
 def files_in(value):
-    return [word for word in value.split() if os.path.isfile(word)]
+    found = []
+    for word in value.split():
+        if not os.path.isfile(word):
+            continue
+        if os.path.realpath(word).startswith(os.path.realpath(BUILD) + os.sep):
+            continue
+        found.append(word)
+    return found
 
 
 def main():
     if len(sys.argv) != 3:
         sys.exit("usage: stage_digest.py STAGE OUTPUT < variables")
     stage, output = sys.argv[1], sys.argv[2]
+    if not BUILD:
+        sys.exit("stage_digest: L0C_BUILD_DIR names no build folder")
     variables = read_variables(sys.stdin)
     stages = stage_table()
 
