@@ -54,7 +54,8 @@ ECO_TOP_VIEW_FILES := $(ECO_TOP_VIEWS)/l0c_top.lef $(ECO_TOP_VIEWS)/l0c_top_slow
   $(ECO_TOP_VIEWS)/l0c_top_fast.lib
 
 # the routed ECO partition comes from its own rules
-gds-top-eco: $(ECO_TOP_RESULTS)/6_final.gds $(ECO_TOP_REPORTS)/6_summary.txt
+# the frozen top written with its blockages, the start that the ECO top's frozen table reads
+gds-top-eco: $(ECO_TOP_RESULTS)/6_final.gds $(ECO_TOP_REPORTS)/6_summary.txt $(l0c_top_RESULTS)/6_final.blocked.def
 views-top-eco: $(ECO_TOP_VIEW_FILES)
 
 .PHONY: gds-top-eco views-top-eco top-eco-fails
