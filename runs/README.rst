@@ -50,4 +50,8 @@ Run                    Level      Stage reached   WNS (ns)  TNS (ns)  Hold (ns) 
 ``eco-04``             l0c_top    ECO sign-off    +0.208    0         +0.062     n/a       0      285,942
 ``checks-03``          both       flat, frozen    +0.598    0         +0.062     n/a       n/a    n/a
 ``checks-03``          both       flat, ECO       +0.319    0         +0.062     n/a       n/a    n/a
+``signoff-07``         l0c_quad   sign-off PASS   +1.293    0         +0.062     n/a       0      313,104
+``signoff-07``         l0c_top    sign-off PASS   +0.598    0         +0.062     n/a       0      285,942
+``signoff-07``         l0c_quad   ECO PASS        +0.837    0         +0.051     n/a       0      323,754
+``drcx-01``            l0c_top    extra DRC       n/a       n/a       n/a        n/a       0      285,942
 =====================  =========  ==============  ========  ========  =========  ========  =====  ============
