@@ -47,8 +47,13 @@ $(ECO_TOP_VIEWS)/l0c_top_%.lib: $(ECO_TOP_VIEWS)/l0c_top.sdc $(FLOW_DIR)/scripts
 	$(orfs_top_eco) CORNERS=$* VIEW_SDC=$< VIEW_DIR=$(ECO_TOP_VIEWS) VIEW_SOURCE=6_final \
 	  ADDITIONAL_TYP_LIBS="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib $(ECO_QUAD_VIEWS)/l0c_quad_typ.lib" \
 	  RUN_SCRIPT=$(FLOW_DIR)/scripts/views.tcl RUN_LOG_NAME_STEM=views_$* run
+	test -s $@
 
-$(ECO_TOP_VIEWS)/l0c_top.lef: $(ECO_TOP_VIEWS)/l0c_top_slow.lib
+# the abstract as for the frozen top, from a DEF that keeps the keep-out's blockages
+$(ECO_TOP_VIEWS)/l0c_top.lef: $(ECO_TOP_VIEWS)/l0c_top_slow.lib $(FLOW_DIR)/scripts/finish_abstract.py \
+    $(ECO_TOP_RESULTS)/6_final.blocked.def
+	$(FINISH_ABSTRACT) $(ECO_TOP_VIEWS)/l0c_top_raw.lef $(ECO_TOP_RESULTS)/6_final.blocked.def $(KIT_LEFS) \
+	  $(ECO_QUAD_VIEWS)/l0c_quad.lef --open "Metal1 Metal2 Metal3 Metal4" --out $@
 
 ECO_TOP_VIEW_FILES := $(ECO_TOP_VIEWS)/l0c_top.lef $(ECO_TOP_VIEWS)/l0c_top_slow.lib $(ECO_TOP_VIEWS)/l0c_top_typ.lib \
   $(ECO_TOP_VIEWS)/l0c_top_fast.lib
