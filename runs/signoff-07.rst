@@ -24,9 +24,16 @@ beside them the frozen design's own checks and floorplan checks.
 
 The ECO top then failed its frozen check alone (``frozen.start: there is no file
 .../l0c_top/base/6_final.blocked.def``), because the DEF of the frozen top that its table starts
-from was written only by a later floorplan check. Commit 0762b03 (release 1.0, tag ``v1.0``)
-lets the ECO top's layout step write it, and the ECO top's sign-off was run again in the same
-build.
+from was written only by a later floorplan check. Commit 0762b03 lets the ECO top's layout step
+write it, and the ECO top's sign-off was run again in the same build::
+
+   SIGNOFF PASS l0c_top_eco: 32 passed; not applicable: rebuilt, faults
+
+Last, ``make handoff`` stopped on the ECO top's abstract, which no rule finished from its raw
+abstract. Commit 9b6248a (release 1.0, tag ``v1.0``) adds that rule, as the frozen top has it, and
+``make handoff-eco`` then built the ECO's views in the same build. The ECO partition's hand-off
+constraints give its insertion delay as 1.309, 0.845 and 0.579 ns at the slow, typical and fast
+corners, against 1.301, 0.840 and 0.576 ns for the frozen partition.
 
 ::
 
@@ -37,8 +44,7 @@ build.
    ok    outline of the frozen top kept ((0.0, 0.0, 3146.88, 2097.9))
 
 The frozen design's own checks and floorplan checks, and the ECO design's own checks, ECO share
-and floorplan checks all passed, with the figures of ``checks-03``. The hand-off of both designs
-and the second sign-off run of ``l0c_top_eco`` were still going when this record was written.
+and floorplan checks all passed, with the figures of ``checks-03``.
 
 An earlier attempt on commit 72335b3 showed a second fault of the build: the partition's
 synthesis digest took in the netlist only once it existed, so the top's layout step rebuilt the
