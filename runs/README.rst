@@ -55,4 +55,5 @@ Run                    Level      Stage reached   WNS (ns)  TNS (ns)  Hold (ns) 
 ``signoff-07``         l0c_quad   ECO PASS        +0.837    0         +0.051     n/a       0      323,754
 ``drcx-01``            l0c_top    extra DRC       n/a       n/a       n/a        n/a       0      285,942
 ``signoff-07``         l0c_top    ECO PASS        +0.208    0         +0.062     n/a       0      285,942
+``area-01``            both       cells by step   n/a       n/a       n/a        n/a       n/a    n/a
 =====================  =========  ==============  ========  ========  =========  ========  =====  ============

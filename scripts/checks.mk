@@ -187,6 +187,51 @@ cell-kinds-fails:
 	sed 's/^COMPONENTS 9 ;/COMPONENTS 10 ;/' $(CELL_KINDS_CASE).def > $(CHECKS_DIR)/cases/cell_kinds_short.def
 	! $(CELL_KINDS) --level case $(CHECKS_DIR)/cases/cell_kinds_short.def $(CELL_KINDS_CASE).v $(CHECKS_LEFS)
 
+# cells that the layout added to each level, by step and kind of net, from a DEF of every stage
+# database. REPAIR_SOURCES_FLOW can name the flow folder of another build.
+REPAIR_SOURCES_FLOW ?= build/flow
+REPAIR_SOURCES_DIR := $(CHECKS_DIR)/repair_sources
+REPAIR_SOURCES_STAGES := 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
+  3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp 4_1_cts 5_1_grt 5_2_route \
+  5_3_fillcell 6_1_fill 6_final
+REPAIR_SOURCES_QUAD_LEF ?= $(REPAIR_SOURCES_FLOW)/l0c_quad/views/l0c_quad.lef
+# placed cells of release 1.0 (specification, section Placed size)
+REPAIR_SOURCES_PLACED ?= l0c_quad:17518 l0c_top:16585
+repair_sources_db = $(REPAIR_SOURCES_FLOW)/$(1)/results/ihp-sg13g2/$(1)/base/$(2).odb
+repair_sources_defs = $(foreach stage,$(REPAIR_SOURCES_STAGES),$(REPAIR_SOURCES_DIR)/$(1)/$(stage).def)
+
+# The DEFs are written again whenever the flow folder changes, since a DEF of another build may
+# be newer than the databases it is compared with.
+$(REPAIR_SOURCES_DIR)/flow: FORCE
+	@mkdir -p $(@D)
+	@echo "$(abspath $(REPAIR_SOURCES_FLOW))" | cmp -s - $@ || echo "$(abspath $(REPAIR_SOURCES_FLOW))" > $@
+
+$(REPAIR_SOURCES_DIR)/%.def: $$(wildcard $$(call repair_sources_db,$$(patsubst %/,%,$$(dir $$*)),$$(notdir $$*))) \
+    $(REPAIR_SOURCES_DIR)/flow flow/scripts/write_def.tcl
+	@mkdir -p $(@D)
+	@test -f $(call repair_sources_db,$(*D),$(*F)) || { echo "no layout database $(call repair_sources_db,$(*D),$(*F))"; exit 1; }
+	LAYOUT_DB=$(call repair_sources_db,$(*D),$(*F)) LAYOUT_DEF=$@ \
+	  $(OPENROAD_EXE) -no_init -threads $(CHECKS_THREADS) -exit flow/scripts/write_def.tcl > $(@:.def=.log) 2>&1 || \
+	  { rm -f $@; tail $(@:.def=.log); exit 1; }
+	@tail -n 1 $@ | grep -q "^END DESIGN" || { rm -f $@; echo "$@ is incomplete"; exit 1; }
+
+REPAIR_SOURCES := $(CHECKS_PYTHON) scripts/repair_sources.py
+repair-sources: $(call repair_sources_defs,l0c_quad) $(call repair_sources_defs,l0c_top)
+	@test -f $(REPAIR_SOURCES_QUAD_LEF) || { echo "no partition abstract $(REPAIR_SOURCES_QUAD_LEF)"; exit 1; }
+	$(REPAIR_SOURCES) --level l0c_quad $(call repair_sources_defs,l0c_quad) --level l0c_top $(call repair_sources_defs,l0c_top) \
+	  $(foreach level,$(REPAIR_SOURCES_PLACED),--placed $(subst :, ,$(level))) --lef $(KIT_LEFS) $(REPAIR_SOURCES_QUAD_LEF)
+
+# the small case passes, and fails with a cell that no step takes and with a count it does not reach
+REPAIR_SOURCES_CASE := $(addprefix tests/cases/repair_sources/,1_synth.def 2_1_floorplan.def 3_3_place_gp.def 4_1_cts.def)
+repair-sources-fails:
+	$(REPAIR_SOURCES) --level case $(REPAIR_SOURCES_CASE) tests/cases/repair_sources/6_final.def --placed case 8 \
+	  --lef $(KIT_LEFS)
+	@mkdir -p $(CHECKS_DIR)/cases/repair_sources
+	sed 's/rebuffer7/spare7/' tests/cases/repair_sources/6_final.def > $(CHECKS_DIR)/cases/repair_sources/6_final.def
+	! $(REPAIR_SOURCES) --level case $(REPAIR_SOURCES_CASE) $(CHECKS_DIR)/cases/repair_sources/6_final.def --lef $(KIT_LEFS)
+	! $(REPAIR_SOURCES) --level case $(REPAIR_SOURCES_CASE) tests/cases/repair_sources/6_final.def --placed case 9 \
+	  --lef $(KIT_LEFS)
+
 # drop of both levels from their sign-off reports, which a whole run writes
 CHECKS_SIGNOFF_REPORTS ?= build/signoff/l0c_quad/report.json build/signoff/l0c_top/report.json
 check-ir-share:
@@ -228,10 +273,11 @@ own-checks: checks-layouts
 
 # each check seen to fail on its bad input
 OWN_CHECKS_FAIL := flat-timing-fails clock-skew-fails scan-flush-fails reset-x-fails utilization-fails targets-fails \
-  cell-kinds-fails
+  cell-kinds-fails repair-sources-fails
 own-checks-fail:
 	@$(call run_each,$(OWN_CHECKS_FAIL),checks that passed a bad input)
 
 .PHONY: own-checks own-checks-fail checks-layouts check-flat-timing check-clock-skew check-scan-flush check-utilization \
   check-channels check-keepout check-pins check-partition-layers check-ir-share check-eco-share \
-  flat-timing-fails clock-skew-fails scan-flush-fails utilization-fails targets-fails cell-kinds cell-kinds-fails
+  flat-timing-fails clock-skew-fails scan-flush-fails utilization-fails targets-fails cell-kinds cell-kinds-fails \
+  repair-sources repair-sources-fails

@@ -7,10 +7,11 @@ POINT = re.compile(r"\( (-?\d+|\*) (-?\d+|\*)(?: -?\d+)? \)")
 
 
 class Lef:
-    """Macro sizes and classes, pin layers by use, obstruction layers, and the layers of each via."""
+    """Macro sizes and classes, pin layers by use, pin directions, obstruction layers, and the layers of each via."""
 
     def __init__(self, paths):
         self.sizes, self.classes, self.pin_layers, self.obstructions, self.vias = {}, {}, {}, {}, {}
+        self.directions = {}
         self.sites = {}
         for path in paths:
             self.read(path)
@@ -30,6 +31,7 @@ class Lef:
                 elif words[0] == "MACRO":
                     macro, section = words[1], "macro"
                     self.pin_layers[macro], self.obstructions[macro] = {}, set()
+                    self.directions[macro] = {}
                 elif words[0].upper() == "VIA" and macro is None:
                     via = words[1]
                     self.vias[via] = set()
@@ -53,6 +55,8 @@ class Lef:
                     pin, use, section = words[1], "SIGNAL", "pin"
                 elif words[0] == "USE" and section == "pin":
                     use = words[1]
+                elif words[0] == "DIRECTION" and section == "pin":
+                    self.directions[macro][pin] = words[1]
                 elif words[0] == "LAYER" and section == "pin":
                     self.pin_layers[macro].setdefault(words[1], set()).add((pin, use))
                 elif words[0] == "OBS":
@@ -75,6 +79,7 @@ class Def:
         self.rows = []
         self.components = {}
         self.pins = {}
+        self.directions = {}
         self.vias = {}
         self.shapes = []
         section = None
@@ -133,6 +138,9 @@ class Def:
         layers = re.findall(r"\+ LAYER (\S+)", text)
         where = re.search(r"\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)", text)
         use = re.search(r"\+ USE (\S+)", text)
+        direction = re.search(r"\+ DIRECTION (\S+)", text)
+        if direction:
+            self.directions[name] = direction.group(1)
         self.pins[name] = (layers, (int(where.group(1)) / self.units, int(where.group(2)) / self.units)
                            if where else None, use.group(1) if use else "SIGNAL")
 
