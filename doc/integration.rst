@@ -441,9 +441,10 @@ What is not checked
   for both designs).
 * Flat timing runs at the slow and fast corners only. The typical views and
   parasitics are not timed flat.
-* The kit's extra DRC rules were run on the partitions of both designs and in
-  a separate run on the frozen top (``drcx-01``). The ECO top was judged by the
-  main rules.
+* The kit's extra DRC rules pass on the partitions of both designs. On the top
+  they have not run to completion: in run ``drcx-01`` one extra deck was stopped
+  for lack of memory and another had not ended, so no result of the extra rules
+  exists for the whole top. The ECO top was judged by the main rules.
 * Density is not checked, since the core is handed off without fill, and the
   chip's fill and its effect on the core's timing are not analysed.
 * Antenna values in the abstracts are checked against the layout, and the top's
