@@ -108,6 +108,7 @@ ci:
 	$(MAKE) build/equiv/l0c_quad_placed/equivalent || failed="$$failed equiv"; \
 	$(MAKE) early QUAD_EARLY=$(QUAD_PLACED_DEF) || failed="$$failed early"; \
 	$(MAKE) check-floorplan || failed="$$failed floorplan"; \
+	$(MAKE) tie-groups-fails || failed="$$failed tie-groups"; \
 	test -z "$$failed" || { echo "ci failed:$$failed"; exit 1; }
 
 # sign-off of both designs, in scripts/handoff.mk

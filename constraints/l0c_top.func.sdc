@@ -19,6 +19,11 @@ set_timing_derate -late 1.05
 if {![info exists ::env(TEST_PINS_FREE)]} {
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
+} else {
+  # Sign-off holds both pins constant in every mode it times (0 in func, 1 in shift), so
+  # their own setup at the functional clock binds nothing. Timed here, it made repair build a
+  # fast tree to every scan flop's enable. Hold from them stays timed.
+  set_false_path -setup -from [get_ports {scan_en test_mode}]
 }
 
 # drive and load

@@ -198,6 +198,18 @@ check-floorplan-fails:
 	! $(CHECK_FLOORPLAN) quad $(FLOW_DIR)/l0c_quad/config.mk \
 	  $(PROJECT_DIR)/tests/cases/l0c_quad_bad_floorplan.def $(KIT_LEFS)
 
+# the tie hook must stop on a group over the fanout limit, on a tie that holds pins of two
+# SRAMs and on one whose pins lie too far apart, each with its own message
+TIE_CASES := size:960 blocks:961 span:962
+tie-groups-fails: $(l0c_quad_RESULTS)/3_3_place_gp.odb
+	for case in $(TIE_CASES); do \
+	  name=$${case%:*}; \
+	  ! $(call orfs,l0c_quad) L0C_TIE_CASE=$$name $$(test $$name = size && echo L0C_TIE_GROUP_SIZE=9) \
+	    RUN_SCRIPT=$(PROJECT_DIR)/tests/cases/tie_groups_bad.tcl RUN_LOG_NAME_STEM=tie_case_$$name run \
+	    > /dev/null 2>&1 || exit 1; \
+	  grep "ERROR FLW-0$${case#*:}" $(l0c_quad_LOGS)/tie_case_$$name.log || exit 1; \
+	done
+
 # vertical routes past the partition's SRAM strips, written by the global route step
 $(l0c_quad_REPORTS)/5_corridors.rpt: $(l0c_quad_RESULTS)/5_1_grt.odb
 	cat $@
@@ -214,7 +226,7 @@ flow-checks-fail:
 
 .PHONY: FORCE place-quad place-top views-quad gds-quad gds-top pictures corridors-quad feed-points-top \
   flow-checks-fail check-floorplan check-floorplan-quad check-floorplan-top check-floorplan-fails \
-  check-floorplan-routed check-floorplan-routed-fails abstract-fails
+  check-floorplan-routed check-floorplan-routed-fails abstract-fails tie-groups-fails
 FORCE:
 
 corridors-quad: $(l0c_quad_REPORTS)/5_corridors.rpt

@@ -56,4 +56,7 @@ Run                    Level      Stage reached   WNS (ns)  TNS (ns)  Hold (ns) 
 ``drcx-01``            l0c_top    extra DRC       n/a       n/a       n/a        n/a       incomplete  285,942
 ``signoff-07``         l0c_top    ECO PASS        +0.208    0         +0.062     n/a       0           285,942
 ``area-01``            both       cells by step   n/a       n/a       n/a        n/a       n/a         n/a
+``tie-01``             l0c_quad   GDS, F = 12     +1.270    0         +0.078     not read  0           305,159
+``tie-01``             l0c_quad   timing, layout  +1.188    0         +0.065     n/a       0           305,159
+``tie-01``             l0c_top    GDS, F = 12     +0.323    0         -0.003     not read  0           279,926
 =====================  =========  ==============  ========  ========  =========  ========  ==========  ============

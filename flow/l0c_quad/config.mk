@@ -22,6 +22,10 @@ export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/l0c_quad/l0c_quad.v
 export SDC_FILE ?= $(PROJECT_DIR)/constraints/l0c_quad.func.sdc
 export TEST_PINS_FREE = 1
 export POST_SYNTH_TCL = $(FLOW_DIR)/scripts/derate.tcl
+# Synthesis buffers are dropped at the floorplan instead of sized there. Before placement the
+# unbuffered reset net misses setup by 31 ns, and the repair added buffers for it that placement
+# then replaced.
+export REMOVE_ABC_BUFFERS = 1
 
 # floorplan
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/l0c_quad/outline.tcl
@@ -54,6 +58,14 @@ export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export L0C_LOCKUP_LATCH = sg13g2_dllrq_1
 export L0C_TIE_HIGH = sg13g2_tiehi L_HI
+# The floorplan gives every tied pin its own tie cell, and the router's repair merges none of
+# those on SRAM pins. Before repair, one tie cell takes up to eight tied pins of one SRAM, the
+# fanout limit of the kit and the constraints. A group reaches no more than 40 um along the
+# SRAM's pin edge, a little over two of its 17.68 um bit slices, so every tie net stays a
+# short net beside that edge.
+export PRE_RESIZE_TCL = $(FLOW_DIR)/scripts/tie_groups.tcl
+export L0C_TIE_GROUP_SIZE = 8
+export L0C_TIE_GROUP_SPAN = 40
 
 # clock tree
 # The tree spends no skew on data paths, which keeps it shallow (the router's options for this

@@ -24,17 +24,18 @@ export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/l0c_top/l0c_top.v
 export SDC_FILE ?= $(PROJECT_DIR)/constraints/l0c_top.func.sdc
 export TEST_PINS_FREE = 1
 export POST_SYNTH_TCL = $(FLOW_DIR)/scripts/derate.tcl
+# Synthesis buffers are dropped at the floorplan instead of sized there. Before placement the
+# unbuffered reset net misses setup by 31 ns, and the repair added buffers for it that placement
+# then replaced.
+export REMOVE_ABC_BUFFERS = 1
 
 # floorplan
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/l0c_top/outline.tcl
+# The die was fixed at RTL freeze from a utilization of 52% of the core less the keep-out, at 3:2,
+# and the chip integrates it as it stands. The floorplan check still holds both figures.
+export L0C_DIE_SIZE = 3146.88 2097.90
 export L0C_UTILIZATION = 0.52
 export L0C_ASPECT = 1.5
-export L0C_CELL_GROWTH = 0.20
-# The partition's area is that of its routed layout in route-03 (placed cells, then SRAMs), from
-# which the outline was fixed at RTL freeze, so that later layouts of the partition leave the
-# outline as it is.
-export L0C_PARTITION_GROWTH = 0.0
-export L0C_PARTITION_AREAS = 310059.2 385066.5
 export L0C_CHANNEL_WIDTH = 10
 export L0C_EDGE_MARGIN = 10
 export L0C_SOUTH_STRIP_ROWS = 8
@@ -64,6 +65,12 @@ export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export L0C_LOCKUP_LATCH = sg13g2_dllrq_1
 export L0C_TIE_HIGH = sg13g2_tiehi L_HI
+# As in the partition, one tie cell takes up to eight tied pins of one SRAM side before repair.
+# 40 um along the pin edge is about three and a half of the packet buffer's 11.24 um bit slices.
+# The router's repair still merges the ties of standard cells.
+export PRE_RESIZE_TCL = $(FLOW_DIR)/scripts/tie_groups.tcl
+export L0C_TIE_GROUP_SIZE = 8
+export L0C_TIE_GROUP_SPAN = 40
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/l0c_top/port_buffers.tcl
 
 # clock tree
@@ -81,7 +88,8 @@ export L0C_CTS_REPAIR_TCL = $(FLOW_DIR)/scripts/cts_repair.tcl
 export L0C_CLOCK_DELAY_CELL = sg13g2_dlygate4sd3_1
 export L0C_CLOCK_DELAY_LIMIT = 16
 export L0C_SDC_FILE = $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 0.1
+export HOLD_SLACK_MARGIN = 0.12
+export SETUP_SLACK_MARGIN = 0.1
 
 # routing
 # The repair after the tree and at global route estimates wires with each corner's parasitics as
