@@ -552,7 +552,10 @@ foreach inst [frozen_cells] {
 }
 global_route -start_incremental
 repair_design
-repair_timing -setup -skip_cell_moves -setup_margin 0.05
+
+# The new logic is repaired to the setup margin that the ECO partition had in release 1.0. With
+# 0.05 ns the parity trees, which hang on the frozen TDC port buffers, met with only 0.38 ns.
+repair_timing -setup -skip_cell_moves -setup_margin 0.8
 repair_timing -hold -skip_cell_moves -hold_missed_only -hold_margin $hold_margin
 
 # new registers get the flow's own hold margin, because hold at the TDC inputs shrinks further
