@@ -349,105 +349,164 @@ Placed size
 
 The estimates counted the synthesized logic and registers but not what the
 layout adds. The planned size is therefore the placed count of the routed
-layouts of run route-04, taken by ``make cell-kinds``: 17,518 cells in the
-partition and 16,585 at the top, or 86,657 in the core with four partitions.
-Fill cells, the SRAMs and the placed partitions are not counted as cells.
+layouts of run area-02, taken by ``make cell-kinds``: 16,493 cells in the
+partition and 15,705 at the top, or 81,677 in the core with four partitions.
+Release 1.0 placed 17,518, 16,585 and 86,657 (run route-04). Fill cells, the
+SRAMs and the placed partitions are not counted as cells.
 
-Synthesis at F = 12 gives 14,006 cells in the partition and 12,472 at the top.
-The scan swap exchanges flops for their scan twins one for one, so the 2,894
-and 2,434 registers keep their count. The layout removes the buffers of
-synthesis and some of its inverters (771 and 836 cells) and then adds the clock
-trees, the repair buffers, the hold delay cells, the port buffers, the tie cells
-and the antenna diodes. The repair buffers add the most (2,340 and 2,858). Each
-tied pin gets a tie cell of its own, and 1,016 of the partition's 1,017 tie
-cells hold inputs of its SRAMs, BIST inputs above all. At the top the 544
-buffers of the TDC ports and their hold cells keep the port timing at the south
-edge. No diode is placed at the partitions' pins, since the partition's
-abstract carries the antenna areas of its pins and the repair places only the
-diodes that a rule needs (run edge-01). Repair also rebuilds a few gates under
-new names (logic remapped by repair).
+Synthesis at F = 12 gives 14,006 cells in the partition and 12,487 at the top.
+The top is synthesized against the partition's timing view, so its count moves
+a little with each partition layout (12,472 for release 1.0). The scan swap
+exchanges flops for their scan twins one for one, so the 2,894 and 2,434
+registers keep their count. The layout removes the buffers of synthesis and
+some of its inverters and then adds the clock trees, the repair buffers, the
+hold delay cells, the port buffers, the tie cells and the antenna diodes.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 18 18 18
+   :widths: 40 12 12 12 12 12
 
    * - Kind
+     - Partition, 1.0
      - Partition
+     - Top, 1.0
      - Top
-     - Core, 4 x partition + top
+     - Core
    * - Logic from synthesis
      - 10,276
+     - 10,271
      - 8,821
-     - 49,925
+     - 9,223
+     - 50,307
    * - Logic remapped by repair
      - 75
+     - 46
      - 408
-     - 708
+     - 0
+     - 184
    * - Registers, plain
      - 1
+     - 1
+     - 10
      - 10
      - 14
    * - Registers, scan
      - 2,893
+     - 2,893
+     - 2,424
      - 2,424
      - 13,996
    * - Lockup latches
      - 0
+     - 0
+     - 1
      - 1
      - 1
    * - Clock gates
      - 6
+     - 6
+     - 26
      - 26
      - 50
    * - Clock tree buffers and inverters
      - 511
+     - 495
      - 513
-     - 2,557
+     - 533
+     - 2,513
    * - Clock delay cells
      - 0
+     - 0
      - 2
-     - 2
+     - 1
+     - 1
    * - Repair buffers and inverters
      - 2,340
+     - 2,187
      - 2,858
-     - 12,218
+     - 2,193
+     - 10,941
    * - Hold delay cells
      - 105
+     - 128
      - 66
-     - 486
+     - 196
+     - 708
    * - Port buffers, TDC ports
      - 136
+     - 136
+     - 544
      - 544
      - 1,088
    * - Port buffers, other ports
      - 108
+     - 108
      - 164
-     - 596
+     - 160
+     - 592
    * - Scan chain port buffers
      - 16
+     - 16
+     - 8
      - 8
      - 72
    * - Tie cells
      - 1,017
+     - 169
      - 720
-     - 4,788
-   * - Antenna diodes, partition pins
-     - 0
-     - 0
-     - 0
-   * - Antenna diodes, repair
+     - 364
+     - 1,040
+   * - Antenna diodes
      - 34
+     - 37
      - 20
-     - 156
+     - 22
+     - 170
    * - Placed cells
      - 17,518
+     - 16,493
      - 16,585
-     - 86,657
+     - 15,705
+     - 81,677
    * - SRAMs
      - 4
+     - 4
+     - 2
      - 2
      - 18
+   * - Power at sign-off (mW)
+     - 20.51
+     - 20.39
+     - 106.86
+     - not run yet
+     - 
 
+The core column is four partitions and the top of the present layouts. The
+power of the top includes its four partitions and the SRAMs, as sign-off's
+figure does.
+
+One tie cell holds up to eight tied pins of one SRAM side within 40 um, which
+the fanout limit of 8 allows (run tie-01). The partition's 169 tie cells hold
+its SRAMs' BIST inputs, byte masks and delay controls. At the top the repair
+merges the tie cells of standard cells, and most of the top's tie cells hold
+the reset pins of registers without a reset, since every register of the kit
+has one.
+
+Both levels stay above the estimates for the following reasons.
+
+* The fanout limit of 8, which sign-off holds on every net, asks at least 415
+  buffers for each net of 2,899 loads. The partition has two, its reset and
+  its scan enable, and their trees take 1,046 of the cells that its layout
+  adds. The scan enable of the top reaches 2,434 registers and the four
+  partitions.
+* Sign-off asks a buffer at each port, at each level that it judges. Every
+  TDC input therefore passes a buffer at the core's pin and another at the
+  partition's pin (1,088 cells in the core). The top adds 106 hold delay cells
+  on these ports.
+* At the top, synthesis alone gives 12,487 cells against the estimate of
+  12,000.
+* The clock trees (2,513 cells) and the hold delay cells (708) follow from the
+  fanout limit on the clocks and from the hold margins.
 
 Clocks, resets and modes
 ========================

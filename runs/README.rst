@@ -59,4 +59,8 @@ Run                    Level      Stage reached   WNS (ns)  TNS (ns)  Hold (ns) 
 ``tie-01``             l0c_quad   GDS, F = 12     +1.270    0         +0.078     not read  0           305,159
 ``tie-01``             l0c_quad   timing, layout  +1.188    0         +0.065     n/a       0           305,159
 ``tie-01``             l0c_top    GDS, F = 12     +0.323    0         -0.003     not read  0           279,926
+``area-02``            l0c_quad   GDS, F = 12     +1.727    0         +0.068     not read  0           304,028
+``area-02``            l0c_top    GDS, F = 12     +0.402    0         +0.108     not read  0           279,579
+``signoff-08``         l0c_quad   sign-off PASS   +1.675    0         +0.059     n/a       0           304,028
+``signoff-08``         l0c_quad   ECO PASS        +0.858    0         +0.066     n/a       0           315,978
 =====================  =========  ==============  ========  ========  =========  ========  ==========  ============
