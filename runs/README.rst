@@ -63,4 +63,6 @@ Run                    Level      Stage reached   WNS (ns)  TNS (ns)  Hold (ns) 
 ``area-02``            l0c_top    GDS, F = 12     +0.402    0         +0.108     not read  0           279,579
 ``signoff-08``         l0c_quad   sign-off PASS   +1.675    0         +0.059     n/a       0           304,028
 ``signoff-08``         l0c_quad   ECO PASS        +0.858    0         +0.066     n/a       0           315,978
+``checks-04``          both       flat, frozen    +0.388    0         +0.059     n/a       n/a         n/a
+``checks-04``          both       flat, ECO       +0.378    0         +0.066     n/a       n/a         n/a
 =====================  =========  ==============  ========  ========  =========  ========  ==========  ============

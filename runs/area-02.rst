@@ -54,23 +54,23 @@ What was left
 Partition
 ---------
 
-=====================================================  =======  =========  =========
-Layout                                                 Cells    Setup (ns) Hold (ns)
-=====================================================  =======  =========  =========
-release 1.0 (``route-04``)                             17,518   +1.238     +0.066
-A: floorplan buffers dropped, placement keeps no       17,530   +1.044     +0.069
+=====================================================  =======  ==========  ==========
+Layout                                                 Cells    Setup (ns)  Hold (ns)
+=====================================================  =======  ==========  ==========
+release 1.0 (``route-04``)                             17,518   +1.238      +0.066
+A: floorplan buffers dropped, placement keeps no       17,530   +1.044      +0.069
 repair
-B: A and the router's area recovery                    17,575   +1.128     +0.071
-C: floorplan buffers dropped, area recovery            17,480   +1.067     +0.090
-D: C and no setup from ``scan_en``                     17,381   +1.355     +0.090
-E: A, area recovery, no setup from ``scan_en``         17,316   +1.023     +0.077
-F: floorplan buffers dropped, no setup from            17,421   +1.650     +0.060
+B: A and the router's area recovery                    17,575   +1.128      +0.071
+C: floorplan buffers dropped, area recovery            17,480   +1.067      +0.090
+D: C and no setup from ``scan_en``                     17,381   +1.355      +0.090
+E: A, area recovery, no setup from ``scan_en``         17,316   +1.023      +0.077
+F: floorplan buffers dropped, no setup from            17,421   +1.650      +0.060
 ``scan_en``
-G: F and an own tree for nets of 256 pins and more     17,328   +1.776     +0.063
-H: G with the trees held from repair                   17,524   +1.649     +0.070
-**kept: F and shared ties**                            16,493   +1.727     +0.068
-kept, with a hold margin of 0.12 ns                    16,756   +1.731     +0.088
-=====================================================  =======  =========  =========
+G: F and an own tree for nets of 256 pins and more     17,328   +1.776      +0.063
+H: G with the trees held from repair                   17,524   +1.649      +0.070
+**kept: F and shared ties**                            16,493   +1.727      +0.068
+kept, with a hold margin of 0.12 ns                    16,756   +1.731      +0.088
+=====================================================  =======  ==========  ==========
 
 A placement that keeps none of its timing repair (``GPL_KEEP_OVERFLOW = 0``) saved nothing,
 because design repair then built the same trees of ``load_slew`` buffers. The router's own
@@ -88,21 +88,21 @@ The partition keeps the margin of 0.1 ns (trade below).
 Top
 ---
 
-================================================================  =======  =========  =========
-Layout                                                            Cells    Setup (ns) Hold (ns)
-================================================================  =======  =========  =========
-release 1.0 (``route-04``)                                        16,585   +0.569     +0.085
-floorplan buffers dropped, area recovery, die fixed               16,289   +0.409     +0.042
-the same, setup margin 0.65                                       16,680   +0.275     +0.009
-no area recovery, no setup from ``scan_en``                       16,434   +0.674     +0.024
-the same, hold margin 0.15                                        16,121   +0.483     +0.130
-the same, hold margin 0.12, setup margin 0.1                      16,282   +0.669     +0.077
-the same, hold margin 0.15, setup margin 0.2                      16,282   +0.319     +0.105
-shared ties, new partition, setup margin 0.6                      16,865   +0.249     +0.110
-shared ties, new partition, setup margin 0.3                      16,259   +0.387     +0.106
-shared ties, new partition, tree skew bound 0.1 ns                16,198   +0.043     +0.079
-**kept: shared ties, new partition, margins 0.12 and 0.1**        15,705   +0.402     +0.108
-================================================================  =======  =========  =========
+================================================================  =======  ==========  ==========
+Layout                                                            Cells    Setup (ns)  Hold (ns)
+================================================================  =======  ==========  ==========
+release 1.0 (``route-04``)                                        16,585   +0.569      +0.085
+floorplan buffers dropped, area recovery, die fixed               16,289   +0.409      +0.042
+the same, setup margin 0.65                                       16,680   +0.275      +0.009
+no area recovery, no setup from ``scan_en``                       16,434   +0.674      +0.024
+the same, hold margin 0.15                                        16,121   +0.483      +0.130
+the same, hold margin 0.12, setup margin 0.1                      16,282   +0.669      +0.077
+the same, hold margin 0.15, setup margin 0.2                      16,282   +0.319      +0.105
+shared ties, new partition, setup margin 0.6                      16,865   +0.249      +0.110
+shared ties, new partition, setup margin 0.3                      16,259   +0.387      +0.106
+shared ties, new partition, tree skew bound 0.1 ns                16,198   +0.043      +0.079
+**kept: shared ties, new partition, margins 0.12 and 0.1**        15,705   +0.402      +0.108
+================================================================  =======  ==========  ==========
 
 The top's worst setup path is the framer's check-sum logic (``u_framer.out_data[63]`` to
 ``out_data[22]``, 30 gates, mostly ``xnor2_1``) or, in some layouts, the packet buffer's SRAM
