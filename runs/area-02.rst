@@ -28,7 +28,9 @@ What was changed
 * **Floorplan repair.** The stock floorplan step sizes and rebuffers synthesis's netlist for
   setup before any placement. With the reset net unbuffered it saw -31.4 ns on 2,899 ends and
   added 241 buffers in the partition, which placement then replaced. ``REMOVE_ABC_BUFFERS = 1``
-  drops the synthesis buffers there instead.
+  drops the synthesis buffers there instead. The top's floorplan repair had found nothing to
+  mend, but the top built with it kept 716 more cells and 0.12 ns less setup (table below), so
+  both levels drop the buffers.
 * **Top outline.** The outline step takes the die fixed at RTL freeze (3,146.88 x 2,097.90 um,
   ``L0C_DIE_SIZE``) rather than deriving it from the partitions' areas of ``route-03``.
 * **Top repair margins.** ``HOLD_SLACK_MARGIN`` 0.12 (0.1 before) and ``SETUP_SLACK_MARGIN``
@@ -100,6 +102,7 @@ the same, hold margin 0.12, setup margin 0.1                      16,282   +0.66
 the same, hold margin 0.15, setup margin 0.2                      16,282   +0.319      +0.105
 shared ties, new partition, setup margin 0.6                      16,865   +0.249      +0.110
 shared ties, new partition, setup margin 0.3                      16,259   +0.387      +0.106
+kept, but synthesis buffers kept at the floorplan                 16,421   +0.283      +0.102
 shared ties, new partition, tree skew bound 0.1 ns                16,198   +0.043      +0.079
 **kept: shared ties, new partition, margins 0.12 and 0.1**        15,705   +0.402      +0.108
 ================================================================  =======  ==========  ==========
