@@ -295,6 +295,11 @@ the functional logic and are not timed as a separate mode. The clock gates are
 the kit's sg13g2_slgcp_1 with its test enable on ``scan_en``, and they pass the
 clock during shift.
 
+``scan_en`` reaches every scan flop of a partition through a tree built for the
+fanout limit, not for speed, since neither signed-off mode lets it switch. The
+partition's slow view therefore asks ``scan_en`` to settle 5.3 ns before the
+clock edge (1.2 ns in release 1.0), well inside the scan clock's 40 ns period.
+
 The core contains sixteen two-port 256 x 32 and two single-port 256 x 64 IHP
 SRAM macros. Their BIST inputs are tied inactive, A_DLY and B_DLY are tied to 1,
 and their memory enables are held off while ``test_mode`` is 1, so neither shift

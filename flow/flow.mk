@@ -102,12 +102,13 @@ $(l0c_quad_RESULTS)/6_final.odb $(l0c_top_RESULTS)/6_final.odb: $(FLOW_DIR)/scri
 $(l0c_top_RESULTS)/6_final.gds: $(l0c_quad_RESULTS)/6_final.gds
 
 # partition views for the top from the routed partition, one session a corner, from constraints
-# without driving cells
+# without driving cells and without the flow's setup cut on the test pins
 QUAD_VIEWS := $(FLOW_BUILD)/l0c_quad/views
 QUAD_VIEW_SOURCE ?= 6_final
-$(QUAD_VIEWS)/l0c_quad.sdc: $(l0c_quad_RESULTS)/$(QUAD_VIEW_SOURCE).odb
+VIEW_SDC := $(PYTHON3) $(FLOW_DIR)/scripts/view_sdc.py
+$(QUAD_VIEWS)/l0c_quad.sdc: $(l0c_quad_RESULTS)/$(QUAD_VIEW_SOURCE).odb $(FLOW_DIR)/scripts/view_sdc.py
 	@mkdir -p $(@D)
-	grep -v '^set_driving_cell' $(l0c_quad_RESULTS)/$(QUAD_VIEW_SOURCE).sdc > $@
+	$(VIEW_SDC) $(l0c_quad_RESULTS)/$(QUAD_VIEW_SOURCE).sdc $@
 
 $(QUAD_VIEWS)/l0c_quad_%.lib: $(QUAD_VIEWS)/l0c_quad.sdc $(FLOW_DIR)/scripts/views.tcl
 	rm -f $@
@@ -128,9 +129,9 @@ $(l0c_top_STAMPS)/synth.digest $(l0c_top_STAMPS)/floorplan.digest $(l0c_top_STAM
 
 # the top's views for chip integration, written the same way
 TOP_VIEWS := $(FLOW_BUILD)/l0c_top/views
-$(TOP_VIEWS)/l0c_top.sdc: $(l0c_top_RESULTS)/6_final.odb
+$(TOP_VIEWS)/l0c_top.sdc: $(l0c_top_RESULTS)/6_final.odb $(FLOW_DIR)/scripts/view_sdc.py
 	@mkdir -p $(@D)
-	grep -v '^set_driving_cell' $(l0c_top_RESULTS)/6_final.sdc > $@
+	$(VIEW_SDC) $(l0c_top_RESULTS)/6_final.sdc $@
 
 # the layout runs at the slow and fast corners only, so the typical view is given the
 # partition's typical view here
@@ -274,9 +275,9 @@ $(ECO_REPORTS)/6_summary.txt: $(ECO_RESULTS)/6_final.odb $(FLOW_DIR)/scripts/rep
 
 # the ECO partition's views, written as the frozen one's
 ECO_VIEWS := $(FLOW_BUILD)/l0c_quad/views_$(ECO_VARIANT)
-$(ECO_VIEWS)/l0c_quad.sdc: $(ECO_RESULTS)/6_final.odb
+$(ECO_VIEWS)/l0c_quad.sdc: $(ECO_RESULTS)/6_final.odb $(FLOW_DIR)/scripts/view_sdc.py
 	@mkdir -p $(@D)
-	grep -v '^set_driving_cell' $(ECO_RESULTS)/6_final.sdc > $@
+	$(VIEW_SDC) $(ECO_RESULTS)/6_final.sdc $@
 
 $(ECO_VIEWS)/l0c_quad_%.lib: $(ECO_VIEWS)/l0c_quad.sdc $(FLOW_DIR)/scripts/views.tcl
 	rm -f $@

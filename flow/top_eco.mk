@@ -39,9 +39,9 @@ $(ECO_TOP_REPORTS)/6_summary.txt: $(ECO_TOP_RESULTS)/6_final.odb $(FLOW_DIR)/scr
 	cat $@
 
 # the top's views for chip integration, as for the frozen top
-$(ECO_TOP_VIEWS)/l0c_top.sdc: $(ECO_TOP_RESULTS)/6_final.odb
+$(ECO_TOP_VIEWS)/l0c_top.sdc: $(ECO_TOP_RESULTS)/6_final.odb $(FLOW_DIR)/scripts/view_sdc.py
 	@mkdir -p $(@D)
-	grep -v '^set_driving_cell' $(ECO_TOP_RESULTS)/6_final.sdc > $@
+	$(VIEW_SDC) $(ECO_TOP_RESULTS)/6_final.sdc $@
 
 $(ECO_TOP_VIEWS)/l0c_top_%.lib: $(ECO_TOP_VIEWS)/l0c_top.sdc $(FLOW_DIR)/scripts/views.tcl $(ECO_QUAD_VIEW_FILES)
 	$(orfs_top_eco) CORNERS=$* VIEW_SDC=$< VIEW_DIR=$(ECO_TOP_VIEWS) VIEW_SOURCE=6_final \

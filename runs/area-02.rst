@@ -24,7 +24,11 @@ What was changed
   ``shift``), so no sign-off path starts there. After the tree the partition's worst setup miss
   was ``scan_en`` to the scan enables (-1.58 ns), and repair rebuilt the 2,900-pin tree for
   speed. The flow's branch of the functional constraints now cuts setup from these two ports
-  and keeps their hold.
+  and keeps their hold. The timing views are written without that cut
+  (``flow/scripts/view_sdc.py``), so they keep a setup arc on both pins: the partition's slow
+  view asks ``scan_en`` to settle 5.3 ns before the clock edge, against 1.2 ns in release 1.0,
+  which the 40 ns scan clock allows. The top built on these views came out the same, cell for
+  cell and to the picosecond.
 * **Floorplan repair.** The stock floorplan step sizes and rebuffers synthesis's netlist for
   setup before any placement. With the reset net unbuffered it saw -31.4 ns on 2,899 ends and
   added 241 buffers in the partition, which placement then replaced. ``REMOVE_ABC_BUFFERS = 1``
