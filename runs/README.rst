@@ -65,4 +65,5 @@ Run                    Level      Stage reached   WNS (ns)  TNS (ns)  Hold (ns) 
 ``signoff-08``         l0c_quad   ECO PASS        +0.858    0         +0.066     n/a       0           315,978
 ``checks-04``          both       flat, frozen    +0.388    0         +0.059     n/a       n/a         n/a
 ``checks-04``          both       flat, ECO       +0.378    0         +0.066     n/a       n/a         n/a
+``drcx-02``            l0c_top    extra DRC       n/a       n/a       n/a        n/a       incomplete  285,942
 =====================  =========  ==============  ========  ========  =========  ========  ==========  ============

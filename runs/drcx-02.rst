@@ -20,7 +20,7 @@ front      06:01         307 s        2.1 GB       0 markers
 wells      06:03         558 s        2.1 GB       0 markers
 back       06:04         218 s        2.1 GB       0 markers
 extra0     08:20         10,099 s     4.9 GB       0 markers
-extra4     @EXTRA4_END@  @EXTRA4_TIME@  @EXTRA4_MEM@  @EXTRA4_RESULT@
+extra4     running       over 3.4 h   1.9 GB       no result yet
 =========  ============  ===========  ===========  ======================================
 
 The main decks run in tiles on two threads, the extra decks whole on one core each, and the
@@ -30,4 +30,5 @@ the machine's memory beside a whole sign-off, needed 4.9 GB here and ended after
 Deck ``extra4`` holds the latch-up rules (``LU.*``, how far a well or substrate tie may reach
 from its contact).
 
-@OUTCOME@
+At the time of this record deck ``extra4`` was still running, so the extra rules have still not
+run to completion on the whole top. The seven decks that ended found no marker.
