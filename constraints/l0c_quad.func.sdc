@@ -19,6 +19,9 @@ if {![info exists ::env(TEST_PINS_FREE)]} {
 }
 
 # drive and load
+# Fanout 8: sign-off holds every net on this kit to 8 loads, clock nets included, and the
+# kit's Liberty gives the same default; a larger figure here would only let the layout build
+# nets that sign-off fails (specification, section Placed size; run area-02).
 set_max_fanout 8 [current_design]
 set_load 0.020 [all_outputs]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
