@@ -448,8 +448,10 @@ What is not checked
   parasitics are not timed flat.
 * The kit's extra DRC rules pass on the partitions of both designs. On the top
   they have not run to completion: in run ``drcx-01`` one extra deck was stopped
-  for lack of memory and another had not ended, so no result of the extra rules
-  exists for the whole top. The ECO top was judged by the main rules.
+  for lack of memory and another had not ended, and in run ``drcx-02`` the
+  latch-up deck had run for 3 h 49 min without a result when the machine was
+  shut down, so no result of the extra rules exists for the whole top. The
+  decks that did end found no marker. The ECO top was judged by the main rules.
 * Density is not checked, since the core is handed off without fill, and the
   chip's fill and its effect on the core's timing are not analysed.
 * Antenna values in the abstracts are checked against the layout, and the top's

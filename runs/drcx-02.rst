@@ -20,7 +20,7 @@ front      06:01         307 s        2.1 GB       0 markers
 wells      06:03         558 s        2.1 GB       0 markers
 back       06:04         218 s        2.1 GB       0 markers
 extra0     08:20         10,099 s     4.9 GB       0 markers
-extra4     running       over 3.4 h   1.9 GB       no result yet
+extra4     not ended     over 3.8 h   1.9 GB       no result: stopped
 =========  ============  ===========  ===========  ======================================
 
 The main decks run in tiles on two threads, the extra decks whole on one core each, and the
@@ -30,5 +30,7 @@ the machine's memory beside a whole sign-off, needed 4.9 GB here and ended after
 Deck ``extra4`` holds the latch-up rules (``LU.*``, how far a well or substrate tie may reach
 from its contact).
 
-At the time of this record deck ``extra4`` was still running, so the extra rules have still not
-run to completion on the whole top. The seven decks that ended found no marker.
+Deck ``extra4`` was still running at 09:21 UTC, after 3 h 49 min at 1.9 GB, when the machine
+was shut down and the run ended with it, so it left no result. The extra rules have therefore
+still not run to completion on the whole top of release 1.0; the seven decks that ended found
+no marker, and ``extra0`` ran to its end.
