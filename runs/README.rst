@@ -66,4 +66,8 @@ Run                    Level      Stage reached   WNS (ns)  TNS (ns)  Hold (ns) 
 ``checks-04``          both       flat, frozen    +0.388    0         +0.059     n/a       n/a         n/a
 ``checks-04``          both       flat, ECO       +0.378    0         +0.066     n/a       n/a         n/a
 ``drcx-02``            l0c_top    extra DRC       n/a       n/a       n/a        n/a       incomplete  285,942
+``signoff-09``         l0c_quad   sign-off PASS   +1.675    0         +0.059     n/a       0           304,028
+``signoff-09``         l0c_top    record failed   +0.387    0         +0.103     n/a       0           279,579
+``signoff-09``         l0c_quad   ECO PASS        +0.858    0         +0.066     n/a       0           315,978
+``signoff-09``         l0c_top    ECO, record     +0.321    0         +0.103     n/a       0           279,579
 =====================  =========  ==============  ========  ========  =========  ========  ==========  ============
