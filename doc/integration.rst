@@ -49,8 +49,9 @@ chip's clock tree must allow for this insertion delay. It is the mean arrival
 of the rising edge at a level's own registers, counted from its clock port,
 with SRAMs and partitions left out at the top. The top's trees are balanced to
 the partitions' insertion delay, which the top's trunk adds to. The figures
-come from the hand-off constraints of the frozen layouts of run ``route-04``
-(``make handoff``), with the extraction of each corner. The ECO partition's
+come from the hand-off constraints of release 1.1's frozen layouts, as ``make
+handoff`` built them in run ``signoff-10``, with the extraction of each corner
+(release 1.0, run ``route-04``: 2.096, 1.867 and 1.301 ns at the slow corner). The ECO partition's
 figures are given with its hand-off constraints, and differ from the frozen
 partition's by a few picoseconds.
 
@@ -62,17 +63,17 @@ partition's by a few picoseconds.
      - Typical (ns)
      - Fast (ns)
    * - ``clk`` at the top's registers
-     - 2.096
-     - 1.307
-     - 0.854
+     - 1.915
+     - 1.204
+     - 0.807
    * - ``reg_clk`` at the top's registers
-     - 1.867
-     - 1.185
-     - 0.813
+     - 1.596
+     - 0.982
+     - 0.641
    * - ``clk`` inside a partition, from its clock pin
-     - 1.301
-     - 0.840
-     - 0.576
+     - 1.340
+     - 0.878
+     - 0.611
 
 The port budgets of the interface specification count from the mean arrival of
 the clock at the core's registers, not from the clock port. A chip that times
@@ -133,8 +134,9 @@ Keep-out
 The keep-out is a square in the north-east corner with a side of one quarter of
 the outline's height, 524.5 um. The core has a placement blockage and routing
 blockages on Metal1 to Metal4 over it, so it places no cell there and routes no
-wire on those layers. The keep-out check of run ``checks-03`` found no cell and
-no Metal1 to Metal4 shape there in the routed layouts of either design. The
+wire on those layers. The keep-out check found no cell and no Metal1 to Metal4
+shape there in the routed layouts of either design, in release 1.0 (run
+``checks-03``) and in release 1.1 (run ``signoff-10``). The
 monitor can use Metal1 to Metal4 there and bring its wiring out across the
 north or east edge of the core. Metal5 is not blocked in the layout, so a later
 layout could route over the monitor on Metal5, which the abstract still
@@ -212,7 +214,7 @@ The core has eight scan chains. Chain k starts at ``scan_in[k]``, passes segment
 k of the top and then chain k of each partition from ``u_quad0`` to ``u_quad3``,
 and ends at ``scan_out[k]``. A lockup latch is placed wherever a chain changes
 clock tree. The chain lengths below were counted by the floorplan check on the
-routed layouts of run ``route-04`` and of the ECO (run ``eco-04``). The ECO's
+routed layouts of release 1.1, frozen and ECO (run ``signoff-10``). The ECO's
 68 new registers in each partition are scan flops, each joined to the chain of
 the register beside which it is placed, so the ECO lengthens some chains.
 
@@ -229,8 +231,8 @@ the register beside which it is placed, so the ECO lengthens some chains.
      - 303
      - 362
      - 1,751
-     - 363
-     - 1,755
+     - 362
+     - 1,751
    * - 1
      - 303
      - 362
@@ -241,8 +243,8 @@ the register beside which it is placed, so the ECO lengthens some chains.
      - 303
      - 362
      - 1,751
-     - 362
-     - 1,751
+     - 363
+     - 1,755
    * - 3
      - 303
      - 362
@@ -265,14 +267,14 @@ the register beside which it is placed, so the ECO lengthens some chains.
      - 303
      - 362
      - 1,751
-     - 371
-     - 1,787
+     - 376
+     - 1,807
    * - 7
      - 303
      - 359
      - 1,739
-     - 414
-     - 1,959
+     - 409
+     - 1,939
 
 .. list-table::
    :header-rows: 1
@@ -443,7 +445,7 @@ What is not checked
 * The Liberty views are not compared with the layouts that they come from, and
   sign-off times the top by the partition's view. Flat timing across both
   levels is the project's own check, on its own extraction (runs ``checks-03``
-  for both designs).
+  and ``signoff-10`` for both designs).
 * Flat timing runs at the slow and fast corners only. The typical views and
   parasitics are not timed flat.
 * The kit's extra DRC rules pass on the partitions of both designs. On the top

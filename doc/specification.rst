@@ -478,12 +478,15 @@ hold delay cells, the port buffers, the tie cells and the antenna diodes.
      - 20.51
      - 20.39
      - 106.86
-     - not run yet
-     - 
+     - 106.15
+     - 106.15
 
 The core column is four partitions and the top of the present layouts. The
 power of the top includes its four partitions and the SRAMs, as sign-off's
-figure does.
+figure does, on the workload run at the typical corner: release 1.0's from run
+signoff-07, the present from runs signoff-09 and signoff-10. The ECO design
+reads 21.10 mW in the partition and 108.80 mW at the top (release 1.0: 21.10
+and 109.22).
 
 One tie cell holds up to eight tied pins of one SRAM side within 40 um, which
 the fanout limit of 8 allows (run tie-01). The partition's 169 tie cells hold

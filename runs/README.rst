@@ -70,4 +70,10 @@ Run                    Level      Stage reached   WNS (ns)  TNS (ns)  Hold (ns) 
 ``signoff-09``         l0c_top    record failed   +0.387    0         +0.103     n/a       0           279,579
 ``signoff-09``         l0c_quad   ECO PASS        +0.858    0         +0.066     n/a       0           315,978
 ``signoff-09``         l0c_top    ECO, record     +0.321    0         +0.103     n/a       0           279,579
+``signoff-10``         l0c_quad   sign-off PASS   +1.675    0         +0.059     n/a       0           304,028
+``signoff-10``         l0c_top    sign-off PASS   +0.387    0         +0.103     n/a       0           279,579
+``signoff-10``         l0c_quad   ECO PASS        +0.858    0         +0.066     n/a       0           315,978
+``signoff-10``         l0c_top    ECO PASS        +0.321    0         +0.103     n/a       0           279,579
+``signoff-10``         both       flat, frozen    +0.388    0         +0.059     n/a       n/a         n/a
+``signoff-10``         both       flat, ECO       +0.378    0         +0.066     n/a       n/a         n/a
 =====================  =========  ==============  ========  ========  =========  ========  ==========  ============

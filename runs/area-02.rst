@@ -134,11 +134,14 @@ Trades against release 1.0
   register into an SRAM data input as before. The flow's hold margin of 0.1 ns leaves a few ps
   either side of +0.06 ns from one layout to the next. A margin of 0.12 ns gave 20 ps more for
   1,052 more cells in the core, so the 3 ps were traded for area.
-* **Top and flat setup**, +0.402 ns in the flow's report and +0.388 ns flat, against +0.598 ns.
+* **Top and flat setup**, +0.402 ns in the flow's report, +0.387 ns at sign-off (run
+  ``signoff-09``) and +0.388 ns flat, against +0.598 ns.
   The two top layouts above +0.598 ns (+0.674 and +0.669 ns) were built before the shared ties,
   on an earlier partition. With the ties, margins of 0.1, 0.3 and 0.6 ns and a tree skew bound
   gave +0.043 to +0.402 ns, limited by the framer's check-sum logic or the packet buffer's read
-  paths. The slack kept is 5% of the period, and the loss 2.7% of it.
+  paths. The slack kept is 5% of the period, and the loss 2.8% of it, for 880 fewer cells at
+  the top and 4,980 fewer in the core. The ECO top gains instead: +0.321 ns at sign-off
+  against +0.208 ns.
 
 Result
 ------
