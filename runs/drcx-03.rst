@@ -15,19 +15,19 @@ machine's used memory and each deck's resident memory every 30 s.
 The decks start on four workers at 12:52 UTC, each taking the next deck as one ends; the main
 decks run in tiles. Times are each deck's own, from the monitor.
 
-=========  ============  ===========  ===========  ======================================
-Deck       Ended (UTC)   Time         Peak memory  Result
-=========  ============  ===========  ===========  ======================================
-extra2     13:13         1,242 s      1.8 GB       0 markers
-extra3     13:30         987 s        1.9 GB       0 markers
-extra5     13:39         546 s        2.0 GB       0 markers
-extra1     13:39         2,805 s      2.0 GB       0 markers
-front      13:48         about 500 s  2.0 GB       0 markers
-wells      13:55         about 400 s  2.0 GB       0 markers
-back       13:57         about 480 s  2.0 GB       0 markers
-extra0     running       over 2.5 h   3.1 GB       no result yet
-extra4     running       over 2.5 h   1.9 GB       no result yet
-=========  ============  ===========  ===========  ======================================
+=========  ============  =============  ===========  ======================================
+Deck       Ended (UTC)   Time           Peak memory  Result
+=========  ============  =============  ===========  ======================================
+extra2     13:13         1,242 s        1.8 GB       0 markers
+extra3     13:30         987 s          1.9 GB       0 markers
+extra5     13:39         546 s          2.0 GB       0 markers
+extra1     13:39         2,805 s        2.0 GB       0 markers
+front      13:48         under 1,100 s  2.0 GB       0 markers
+wells      13:55         under 1,100 s  2.0 GB       0 markers
+back       13:57         under 1,100 s  2.0 GB       0 markers
+extra0     running       over 2.5 h     3.1 GB       no result yet
+extra4     running       over 2.5 h     1.9 GB       no result yet
+=========  ============  =============  ===========  ======================================
 
 The machine's used memory peaked at 10.2 GB, at 12:57, while the own checks of run
 ``signoff-10`` ran beside the first decks. At the time of this record (15:23) decks ``extra0``
