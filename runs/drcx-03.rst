@@ -25,11 +25,14 @@ extra1     13:39         2,805 s        2.0 GB       0 markers
 front      13:48         under 1,100 s  2.0 GB       0 markers
 wells      13:55         under 1,100 s  2.0 GB       0 markers
 back       13:57         under 1,100 s  2.0 GB       0 markers
-extra0     running       over 2.5 h     3.1 GB       no result yet
-extra4     running       over 2.5 h     1.9 GB       no result yet
+extra0     running       over 3.9 h     3.1 GB       no result yet
+extra4     running       over 3.9 h     1.9 GB       no result yet
 =========  ============  =============  ===========  ======================================
 
 The machine's used memory peaked at 10.2 GB, at 12:57, while the own checks of run
-``signoff-10`` ran beside the first decks. At the time of this record (15:23) decks ``extra0``
-and ``extra4`` were still running, each on one core, so the run had not ended and the extra
-rules have still not run to completion on the whole top.
+``signoff-10`` ran beside the first decks. At the time of this record (16:48) decks ``extra0``
+and ``extra4`` were still running, each on one core, after 3 h 55 min, so the run had not ended
+and the extra rules have still not run to completion on the whole top. Deck ``extra0`` has now
+run longer than the 2 h 48 min it took in run ``drcx-02``, at 3.1 GB against 4.9 GB there. The
+session's remaining time was shorter than either deck's likely end, so the run will end with
+the session; a run of these two decks wants a session of its own, started at its beginning.
