@@ -36,3 +36,6 @@ and the extra rules have still not run to completion on the whole top. Deck ``ex
 run longer than the 2 h 48 min it took in run ``drcx-02``, at 3.1 GB against 4.9 GB there. The
 session's remaining time was shorter than either deck's likely end, so the run will end with
 the session; a run of these two decks wants a session of its own, started at its beginning.
+
+The run ended with that session, at about 16:50 UTC, without a result from ``extra0`` or
+``extra4``; run ``drcx-04`` repeated it.
