@@ -449,12 +449,12 @@ What is not checked
 * Flat timing runs at the slow and fast corners only. The typical views and
   parasitics are not timed flat.
 * The kit's extra DRC rules pass on the partitions of both designs. On the top
-  they have not run to completion. In run ``drcx-04``, on release 1.0's top with
-  nothing else on the machine, every deck but the latch-up deck ended with no
-  marker; the latch-up deck (rules ``LU.c`` and ``LU.c1``) had run on one core
-  for 5 h 21 min without a result when it was stopped. Runs ``drcx-01`` to
-  ``drcx-03`` gave no result from that deck either. Release 1.1's top and the
-  ECO top were judged by the main rules only.
+  they have not run to completion. In runs ``drcx-04`` on release 1.0's top and
+  ``drcx-05`` on release 1.1's, each with nothing else on the machine, every deck
+  but the latch-up deck ended with no marker; the latch-up deck (rules ``LU.c``
+  and ``LU.c1``) had run on one core for 5 h 21 min and 5 h 47 min without a result
+  when it was stopped. Runs ``drcx-01`` to ``drcx-03`` gave no result from that
+  deck either. The ECO top was judged by the main rules only.
 * Density is not checked, since the core is handed off without fill, and the
   chip's fill and its effect on the core's timing are not analysed.
 * Antenna values in the abstracts are checked against the layout, and the top's

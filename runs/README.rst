@@ -78,4 +78,5 @@ Run                    Level      Stage reached   WNS (ns)  TNS (ns)  Hold (ns) 
 ``signoff-10``         both       flat, ECO       +0.378    0         +0.066     n/a       n/a         n/a
 ``drcx-03``            l0c_top    extra DRC       n/a       n/a       n/a        n/a       incomplete  285,942
 ``drcx-04``            l0c_top    extra DRC       n/a       n/a       n/a        n/a       incomplete  285,942
+``drcx-05``            l0c_top    extra DRC       n/a       n/a       n/a        n/a       incomplete  279,579
 =====================  =========  ==============  ========  ========  =========  ========  ==========  ============
