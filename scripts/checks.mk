@@ -254,6 +254,28 @@ targets-fails:
 	! $(CHECKS_PYTHON) scripts/check_targets.py eco tests/cases/eco_frozen_report.json tests/cases/eco_change_report.json
 	! $(CHECKS_PYTHON) scripts/check_targets.py eco tests/cases/eco_frozen_report.json tests/cases/eco_moved_report.json
 
+# The kit's extra DRC rules on the whole top GDS, in the kit's deep mode on several threads.
+# Sign-off's own run of these rules does not end on the top within a working session (see the
+# README, What is not closed); this check stands in for the latch-up part until it does.
+EXTRA_DRC_THREADS ?= 8
+EXTRA_DRC_HOURS ?= 5
+extra_drc = $(CHECKS_PYTHON) scripts/check_extra_drc.py --gds $(1) --top $(2) --out $(3) \
+  --threads $(EXTRA_DRC_THREADS) --hours $(EXTRA_DRC_HOURS)
+
+check-extra-drc: $(l0c_top_RESULTS)/6_final.gds
+	$(call extra_drc,$<,l0c_top,$(CHECKS_DIR)/extra_drc/l0c_top)
+
+check-extra-drc-eco: $(ECO_TOP_RESULTS)/6_final.gds
+	$(call extra_drc,$<,l0c_top,$(CHECKS_DIR)/extra_drc/l0c_top_eco)
+
+# a substrate tie that reaches 10.3 um from its contact must give LU.c1
+extra-drc-fails:
+	@mkdir -p $(CHECKS_DIR)/cases/extra_drc
+	$(CHECKS_PYTHON) tests/cases/latchup_far_tie.py $(CHECKS_DIR)/cases/extra_drc/latchup_far_tie.gds
+	! $(call extra_drc,$(CHECKS_DIR)/cases/extra_drc/latchup_far_tie.gds,latchup_far_tie,$(CHECKS_DIR)/cases/extra_drc) \
+	  > $(CHECKS_DIR)/cases/extra_drc/check.log
+	grep -q "^  LU.c1: 1$$" $(CHECKS_DIR)/cases/extra_drc/check.log
+
 # the four-state run is the simulator's, in the tools' own include
 include tools/checks_sim.mk
 
@@ -273,11 +295,11 @@ own-checks: checks-layouts
 
 # each check seen to fail on its bad input
 OWN_CHECKS_FAIL := flat-timing-fails clock-skew-fails scan-flush-fails reset-x-fails utilization-fails targets-fails \
-  cell-kinds-fails repair-sources-fails
+  cell-kinds-fails repair-sources-fails extra-drc-fails
 own-checks-fail:
 	@$(call run_each,$(OWN_CHECKS_FAIL),checks that passed a bad input)
 
 .PHONY: own-checks own-checks-fail checks-layouts check-flat-timing check-clock-skew check-scan-flush check-utilization \
   check-channels check-keepout check-pins check-partition-layers check-ir-share check-eco-share \
   flat-timing-fails clock-skew-fails scan-flush-fails utilization-fails targets-fails cell-kinds cell-kinds-fails \
-  repair-sources repair-sources-fails
+  repair-sources repair-sources-fails check-extra-drc check-extra-drc-eco extra-drc-fails
