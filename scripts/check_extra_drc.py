@@ -5,11 +5,15 @@ latch-up part did not end within a working session. This check runs the kit's de
 unchanged, with the run mode and thread count that its own runner defaults to, and judges the
 report that the deck writes.
 
-It fails on any marker, and when it cannot judge: no KLayout, no deck, no GDS, a non-zero exit,
+Markers in the kit's own macros (cells whose names start with one of --kit-cells) are listed and
+not counted: sign-off takes the kit's macros as black boxes whose layout is right. Every other
+marker counts. It fails on any counted marker, and when it cannot judge: no KLayout, no deck, no GDS, a non-zero exit,
 a time-out, no report, a report that does not parse or has no rule in it, or a log without the
 deck's closing line.
 
     python check_extra_drc.py --gds TOP.gds --top l0c_top --out DIR [--threads 8] [--hours 5]
+        [--kit-cells PREFIX ...]
+    python check_extra_drc.py --judge REPORT.lyrdb --top l0c_top [--kit-cells PREFIX ...]
 """
 import argparse
 import os
@@ -29,12 +33,14 @@ def fail(message):
     sys.exit(1)
 
 
-def read_report(path):
-    """Rule names and marker counts per rule, from a KLayout report database."""
+def read_report(path, top, kit_cells):
+    """Rule names, and marker counts per rule in own cells and in the kit's macros."""
     try:
         root = ET.parse(path).getroot()
     except (OSError, ET.ParseError) as error:
         fail(f"report {path} unreadable: {error}")
+    if root.findtext("top-cell") != top:
+        fail(f"report {path} is of cell '{root.findtext('top-cell')}', not '{top}'")
     categories = root.find("categories")
     items = root.find("items")
     if categories is None or items is None:
@@ -42,24 +48,36 @@ def read_report(path):
     rules = [c.findtext("name") for c in categories.findall("category")]
     if not rules or any(not r for r in rules):
         fail(f"report {path} names no rule, or a rule without a name")
-    counts = {}
+    counts, kit = {}, {}
     for item in items.findall("item"):
         rule = (item.findtext("category") or "").strip("'")
+        cell = (item.findtext("cell") or "").split(":")[0]
         if rule not in rules:
             fail(f"report {path} has a marker of unknown rule '{rule}'")
-        counts[rule] = counts.get(rule, 0) + 1
-    return rules, counts
+        if not cell:
+            fail(f"report {path} has a marker of rule '{rule}' in no cell")
+        into = kit if kit_cells and cell.startswith(tuple(kit_cells)) else counts
+        into[(rule, cell)] = into.get((rule, cell), 0) + 1
+    return rules, counts, kit
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--gds", required=True)
+    parser.add_argument("--gds")
     parser.add_argument("--top", required=True)
-    parser.add_argument("--out", required=True)
+    parser.add_argument("--out")
+    parser.add_argument("--judge", help="judge this report of an earlier run, and run nothing")
     parser.add_argument("--threads", type=int, default=8)
     parser.add_argument("--hours", type=float, default=5.0, help="time-out")
     parser.add_argument("--klayout", default="klayout")
+    parser.add_argument("--kit-cells", nargs="*", default=[],
+                        help="name prefixes of the kit's macro cells, whose markers are not counted")
     args = parser.parse_args()
+    if args.judge:
+        judge(args, args.judge, "an earlier run")
+        return
+    if not args.gds or not args.out:
+        parser.error("--gds and --out are needed unless --judge is given")
 
     pdk = os.environ.get("PDK_ROOT")
     if not pdk:
@@ -104,11 +122,16 @@ def main():
     if not closed:
         fail(f"the deck's log {log} lacks its closing line")
 
-    rules, counts = read_report(report)
-    print(f"extra DRC: {args.top}: {len(rules)} rules, {sum(counts.values())} markers, "
-          f"{hours:.2f} h, peak {peak_gb:.1f} GB, {args.threads} threads, deep mode")
-    for rule in sorted(counts):
-        print(f"  {rule}: {counts[rule]}")
+    judge(args, report, f"{hours:.2f} h, peak {peak_gb:.1f} GB, {args.threads} threads, deep mode")
+
+
+def judge(args, report, how):
+    rules, counts, kit = read_report(report, args.top, args.kit_cells)
+    print(f"extra DRC: {args.top}: {len(rules)} rules, {sum(counts.values())} markers, {how}")
+    for rule, cell in sorted(counts):
+        print(f"  {rule}: {counts[(rule, cell)]} in {cell}")
+    for rule, cell in sorted(kit):
+        print(f"  not counted, in the kit's macro: {rule}: {kit[(rule, cell)]} in {cell}")
     if counts:
         fail(f"{sum(counts.values())} markers")
     print("extra DRC: PASS")

@@ -256,11 +256,14 @@ targets-fails:
 
 # The kit's extra DRC rules on the whole top GDS, in the kit's deep mode on several threads.
 # Sign-off's own run of these rules does not end on the top within a working session (see the
-# README, What is not closed); this check stands in for the latch-up part until it does.
+# README, What is not closed); this check stands in for the latch-up part until it does. It
+# reads the whole GDS, partitions and the kit's SRAMs included; markers inside the kit's SRAM
+# cells are listed and not counted, since sign-off takes the kit's macros as right.
 EXTRA_DRC_THREADS ?= 8
 EXTRA_DRC_HOURS ?= 5
+EXTRA_DRC_KIT_CELLS := RM_IHPSG13_
 extra_drc = $(CHECKS_PYTHON) scripts/check_extra_drc.py --gds $(1) --top $(2) --out $(3) \
-  --threads $(EXTRA_DRC_THREADS) --hours $(EXTRA_DRC_HOURS)
+  --threads $(EXTRA_DRC_THREADS) --hours $(EXTRA_DRC_HOURS) --kit-cells $(EXTRA_DRC_KIT_CELLS)
 
 check-extra-drc: $(l0c_top_RESULTS)/6_final.gds
 	$(call extra_drc,$<,l0c_top,$(CHECKS_DIR)/extra_drc/l0c_top)
@@ -274,7 +277,7 @@ extra-drc-fails:
 	$(CHECKS_PYTHON) tests/cases/latchup_far_tie.py $(CHECKS_DIR)/cases/extra_drc/latchup_far_tie.gds
 	! $(call extra_drc,$(CHECKS_DIR)/cases/extra_drc/latchup_far_tie.gds,latchup_far_tie,$(CHECKS_DIR)/cases/extra_drc) \
 	  > $(CHECKS_DIR)/cases/extra_drc/check.log
-	grep -q "^  LU.c1: 1$$" $(CHECKS_DIR)/cases/extra_drc/check.log
+	grep -q "^  LU.c1: 1 in latchup_far_tie$$" $(CHECKS_DIR)/cases/extra_drc/check.log
 
 # the four-state run is the simulator's, in the tools' own include
 include tools/checks_sim.mk
