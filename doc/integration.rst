@@ -449,12 +449,14 @@ What is not checked
 * Flat timing runs at the slow and fast corners only. The typical views and
   parasitics are not timed flat.
 * The kit's extra DRC rules pass on the partitions of both designs. On the top
-  they have not run to completion. In runs ``drcx-04`` on release 1.0's top and
-  ``drcx-05`` on release 1.1's, each with nothing else on the machine, every deck
-  but the latch-up deck ended with no marker; the latch-up deck (rules ``LU.c``
-  and ``LU.c1``) had run on one core for 5 h 21 min and 5 h 47 min without a result
-  when it was stopped. Runs ``drcx-01`` to ``drcx-03`` gave no result from that
-  deck either. The ECO top was judged by the main rules only.
+  they have not run to completion. In runs ``drcx-04`` on release 1.0's top,
+  ``drcx-05`` on release 1.1's and ``drcx-06`` on release 1.1's ECO top, each
+  without another sign-off on the machine, every deck but the latch-up deck ended
+  with no marker; the latch-up deck (rules ``LU.c`` and ``LU.c1``) had run on one
+  core for 5 h 21 min, 5 h 47 min and 6 h 20 min without a result when it was
+  stopped. Runs ``drcx-01`` to ``drcx-03`` gave no result from that deck either,
+  and the project's own deep-mode check of the kit's deck did not end on any top
+  within a session (run ``drcx-07``).
 * Density is not checked, since the core is handed off without fill, and the
   chip's fill and its effect on the core's timing are not analysed.
 * Antenna values in the abstracts are checked against the layout, and the top's

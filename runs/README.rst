@@ -79,4 +79,6 @@ Run                    Level      Stage reached   WNS (ns)  TNS (ns)  Hold (ns) 
 ``drcx-03``            l0c_top    extra DRC       n/a       n/a       n/a        n/a       incomplete  285,942
 ``drcx-04``            l0c_top    extra DRC       n/a       n/a       n/a        n/a       incomplete  285,942
 ``drcx-05``            l0c_top    extra DRC       n/a       n/a       n/a        n/a       incomplete  279,579
+``drcx-06``            l0c_top    ECO extra DRC   n/a       n/a       n/a        n/a       incomplete  279,579
+``drcx-07``            both       own extra DRC   n/a       n/a       n/a        n/a       incomplete  n/a
 =====================  =========  ==============  ========  ========  =========  ========  ==========  ============
