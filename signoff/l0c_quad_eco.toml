@@ -67,8 +67,15 @@ name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 20.0
 
-# changed instances of the ECO, under 5% of the frozen partition's 17,439 placed cells
+# changed instances of the ECO, recorded
 [[goal]]
 figure = "eco_changed_cells"
 value = "cells_added + cells_removed + cells_resized + cells_moved"
-max = 871
+
+# The changed instances must stay under 5% of the frozen partition's placed cells N, which are
+# the ECO's placed cells less those added plus those removed. In whole numbers, changed < N / 20
+# is 20 x changed - N <= -1 (at N = 16,493 at most 824 changed).
+[[goal]]
+figure = "eco_changed_over_share"
+value = "20 * (cells_added + cells_removed + cells_resized + cells_moved) - (placed_cells - cells_added + cells_removed)"
+max = -1
