@@ -14,7 +14,7 @@ set_clock_uncertainty -from [get_clocks reg_clk] -to [get_clocks clk] -hold 0.15
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# scan shift: every flop takes its scan input and the memories are held off
+# scan shift: every scan flop takes its scan input and the memories are held off
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
@@ -31,8 +31,9 @@ set clk_edge [at_mean_arrival clk]
 set reg_clk_edge [at_mean_arrival reg_clk]
 
 # raw resets
-# rst_n and reg_rst_n stay asynchronous in shift, and their synchronizers' first stages
-# take the scan input, so only the bound on the wire is kept
+# rst_n and reg_rst_n stay asynchronous in shift and reach only the first stage of their own
+# synchronizer, which the scan swap keeps plain and off the chains, so only the bound on the
+# wire is kept
 set raw_resets [get_ports {rst_n reg_rst_n}]
 set_max_delay 3.0 -ignore_clock_latency -from $raw_resets
 set_false_path -hold -from $raw_resets

@@ -73,6 +73,21 @@ module l0c_axil_regs (
   logic [31:0] local_value;
   logic        unused_bits;
 
+  // handshakes
+  // the flops clear at the first edge after the domain has entered reset, so the ports are
+  // also gated by the reset, which falls right after that edge
+  logic        awready_q;
+  logic        wready_q;
+  logic        bvalid_q;
+  logic        arready_q;
+  logic        rvalid_q;
+
+  assign axil_awready = awready_q && reg_rst_n;
+  assign axil_wready = wready_q && reg_rst_n;
+  assign axil_bvalid = bvalid_q && reg_rst_n;
+  assign axil_arready = arready_q && reg_rst_n;
+  assign axil_rvalid = rvalid_q && reg_rst_n;
+
   // write channels, address and data may arrive in either order
   assign address_now = axil_awready && axil_awvalid;
   assign data_now = axil_wready && axil_wvalid;
@@ -85,31 +100,31 @@ module l0c_axil_regs (
     if (!reg_rst_n) begin
       address_held <= 1'b0;
       data_held <= 1'b0;
-      axil_awready <= 1'b0;
-      axil_wready <= 1'b0;
-      axil_bvalid <= 1'b0;
+      awready_q <= 1'b0;
+      wready_q <= 1'b0;
+      bvalid_q <= 1'b0;
     end else begin
       if (write_now) begin
         address_held <= 1'b0;
         data_held <= 1'b0;
-        axil_awready <= 1'b0;
-        axil_wready <= 1'b0;
-        axil_bvalid <= 1'b1;
+        awready_q <= 1'b0;
+        wready_q <= 1'b0;
+        bvalid_q <= 1'b1;
       end else begin
         if (address_now) begin
           address_held <= 1'b1;
-          axil_awready <= 1'b0;
+          awready_q <= 1'b0;
         end else if (!address_held && !axil_bvalid) begin
-          axil_awready <= 1'b1;
+          awready_q <= 1'b1;
         end
         if (data_now) begin
           data_held <= 1'b1;
-          axil_wready <= 1'b0;
+          wready_q <= 1'b0;
         end else if (!data_held && !axil_bvalid) begin
-          axil_wready <= 1'b1;
+          wready_q <= 1'b1;
         end
         if (axil_bvalid && axil_bready) begin
-          axil_bvalid <= 1'b0;
+          bvalid_q <= 1'b0;
         end
       end
     end
@@ -206,27 +221,27 @@ module l0c_axil_regs (
 
   always_ff @(posedge reg_clk) begin
     if (!reg_rst_n) begin
-      axil_arready <= 1'b0;
-      axil_rvalid <= 1'b0;
+      arready_q <= 1'b0;
+      rvalid_q <= 1'b0;
       axil_rresp <= OKAY;
       read_waiting <= 1'b0;
       core_read_start <= 1'b0;
     end else begin
       core_read_start <= read_now && !read_local;
       if (read_now) begin
-        axil_arready <= 1'b0;
-        axil_rvalid <= read_local;
+        arready_q <= 1'b0;
+        rvalid_q <= read_local;
         axil_rresp <= OKAY;
         read_waiting <= !read_local;
       end else if (read_waiting && core_read_done) begin
-        axil_rvalid <= 1'b1;
+        rvalid_q <= 1'b1;
         axil_rresp <= core_read_error ? SLVERR : OKAY;
         read_waiting <= 1'b0;
       end else if (axil_rvalid && axil_rready) begin
-        axil_rvalid <= 1'b0;
-        axil_arready <= 1'b1;
+        rvalid_q <= 1'b0;
+        arready_q <= 1'b1;
       end else if (!axil_rvalid && !read_waiting) begin
-        axil_arready <= 1'b1;
+        arready_q <= 1'b1;
       end
     end
   end

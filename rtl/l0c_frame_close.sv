@@ -61,11 +61,13 @@ module l0c_frame_close #(
   logic             past_end;
   logic             flushing;
   logic [COUNT_BITS-1:0] flush_left;
+  logic [1:0]       settle;
 
   logic             window_open;
   logic             complete;
   logic             deadline_close;
   logic             flush_close;
+  logic             start_now;
   logic             restart_now;
   logic             close_now;
 
@@ -124,9 +126,14 @@ module l0c_frame_close #(
   assign deadline_close = running && !past_end && 12'(due_time - sequence_low - 12'd1) < 12'd2048;
 
   // close decision (edge 3)
+  // a burst start with B = D closes nothing more and restarts three cycles later, once the
+  // hold has reached the ports, so that every word taken before the hold is checked in the
+  // old numbering and no port takes a word before the eighth edge after the start
   assign flush_close = flushing && flush_left != '0;
-  assign restart_now = oldest == drained && ((start_rise && !flushing) || (flushing && flush_left == '0));
-  assign close_now = !restart_now && window_open && (complete || deadline_close || flush_close);
+  assign start_now = start_rise && !flushing;
+  assign restart_now = flushing && flush_left == '0 && oldest == drained && settle == 2'd0;
+  assign close_now = !restart_now && !(start_now && oldest == drained) && settle == 2'd0 &&
+                     window_open && (complete || deadline_close || flush_close);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -139,6 +146,7 @@ module l0c_frame_close #(
       end_sequence <= '0;
       flushing <= 1'b0;
       flush_left <= '0;
+      settle <= 2'd0;
       window_full <= 1'b0;
       close_valid <= 1'b0;
       close_frame <= '0;
@@ -167,7 +175,6 @@ module l0c_frame_close #(
         ending <= 1'b0;
         flushing <= 1'b0;
         flush_left <= '0;
-        close_hold <= 1'b0;
       end else begin
         if (close_now) begin
           oldest <= oldest + 5'd1;
@@ -176,9 +183,16 @@ module l0c_frame_close #(
         if (frame_done) begin
           drained <= drained + 5'd1;
         end
-        if (start_rise && !flushing) begin
+        if (close_restart) begin
+          close_hold <= 1'b0;
+        end
+        if (settle != 2'd0) begin
+          settle <= settle - 2'd1;
+        end
+        if (start_now) begin
           flushing <= 1'b1;
-          flush_left <= COUNT_BITS'(OPEN_FRAMES);
+          flush_left <= oldest == drained ? '0 : COUNT_BITS'(OPEN_FRAMES);
+          settle <= oldest == drained ? 2'd2 : 2'd0;
           close_hold <= 1'b1;
         end else if (flush_close && close_now) begin
           flush_left <= flush_left - 1'b1;

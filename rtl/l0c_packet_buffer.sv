@@ -116,10 +116,16 @@ module l0c_packet_buffer (
   end
 
   // output register (edge 17) and link register (edge 18)
+  // the valid flop clears at the first edge after the core domain has entered reset, so the
+  // port is also gated by the reset, which falls right after that edge
+  logic link_valid_q;
+
+  assign link_valid = link_valid_q && rst_n;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hold_valid <= 1'b0;
-      link_valid <= 1'b0;
+      link_valid_q <= 1'b0;
     end else begin
       if (pass || capture) begin
         hold_valid <= 1'b1;
@@ -127,7 +133,7 @@ module l0c_packet_buffer (
         hold_valid <= 1'b0;
       end
       if (link_free) begin
-        link_valid <= hold_valid;
+        link_valid_q <= hold_valid;
       end
     end
   end
