@@ -24,7 +24,7 @@ $(l0c_quad_RESULTS)/1_synth.odb: build/synth/l0c_quad/l0c_quad.v
 $(l0c_top_RESULTS)/1_synth.odb: build/synth/l0c_top/l0c_top.v
 
 .DEFAULT_GOAL := all
-.PHONY: all handoff sim sim-quad sim-4state synth equiv early ci signoff
+.PHONY: all handoff sim sim-quad sim-rules sim-4state synth equiv early ci signoff
 
 all: handoff
 
@@ -41,7 +41,7 @@ KIT_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/, \
   sg13g2_stdcell/verilog/sg13g2_udp.v \
   sg13g2_stdcell/verilog/sg13g2_stdcell.v)
 
-sim: $(SIM_DIR)/l0c_tb sim-quad
+sim: $(SIM_DIR)/l0c_tb sim-quad sim-rules
 	mkdir -p $(SIM_DIR)
 	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(SIM_DIR)/runs.txt
 	failed=""; \
@@ -79,6 +79,26 @@ $(SIM_DIR)/l0c_quad_tb: $(QUAD_RTL) $(QUAD_BENCH_FILES)
 	verilator --binary --timing -Wno-fatal -j 4 --top-module l0c_quad_tb +define+FUNCTIONAL \
 	  -Mdir $(SIM_DIR)/quad-obj -o ../l0c_quad_tb $(QUAD_KIT_MODELS) $(QUAD_RTL) $(QUAD_BENCH_FILES) \
 	  > $(SIM_DIR)/quad-build.log 2>&1 || { tail -20 $(SIM_DIR)/quad-build.log; exit 1; }
+
+# the rules bench of the top, with its runs from the top's sign-off configuration
+RULES_BENCH_FILES := tb/l0c_tb_pkg.sv tb/l0c_rules_tb.sv
+
+sim-rules: $(SIM_DIR)/l0c_rules_tb
+	python3 -c 'import tomllib; print("\n".join(next(b for b in tomllib.load(open("signoff/l0c_top.toml", "rb"))["extra_bench"] if b["top"] == "l0c_rules_tb")["plusargs"]))' > $(SIM_DIR)/rules-runs.txt
+	failed=""; \
+	while read -r words; do \
+	  name=rules-$$(echo $$words | tr -d '+' | tr ' ' ','); \
+	  $(SIM_DIR)/l0c_rules_tb $$words +period_ns=$(PERIOD_NS) > $(SIM_DIR)/$$name.log 2>&1; \
+	  last=$$(grep -E '^BENCH (PASS|FAIL)$$' $(SIM_DIR)/$$name.log | sort -u | tr '\n' ' '); \
+	  echo "rules $$words: $$last"; \
+	  test "$$last" = "BENCH PASS " || failed=1; \
+	done < $(SIM_DIR)/rules-runs.txt; test -z "$$failed"
+
+$(SIM_DIR)/l0c_rules_tb: $(TOP_RTL) $(RULES_BENCH_FILES)
+	mkdir -p $(SIM_DIR)
+	verilator --binary --timing -Wno-fatal -j 4 --top-module l0c_rules_tb +define+FUNCTIONAL \
+	  -Mdir $(SIM_DIR)/rules-obj -o ../l0c_rules_tb $(KIT_MODELS) $(TOP_RTL) $(RULES_BENCH_FILES) \
+	  > $(SIM_DIR)/rules-build.log 2>&1 || { tail -20 $(SIM_DIR)/rules-build.log; exit 1; }
 
 # synthesis and equivalence
 synth: $(SYNTH_NETLISTS)

@@ -26,6 +26,13 @@ lef = "$views/l0c_quad.lef"
 gds = "$quad/6_final.gds"
 lib = { slow = "$views/l0c_quad_slow.lib", typical = "$views/l0c_quad_typ.lib", fast = "$views/l0c_quad_fast.lib" }
 
+# rules at the burst start and at reset entry that the main bench does not check, in a bench of
+# their own, since the main bench is locked
+[[extra_bench]]
+top = "l0c_rules_tb"
+files = ["tb/l0c_tb_pkg.sv", "tb/l0c_rules_tb.sv"]
+plusargs = ["+test=burst_hold", "+test=reset_ports"]
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n", "reg_rst_n"]
