@@ -437,7 +437,8 @@ window. A late word is accepted and dropped, so it does not hold the port.
 A port accepts up to one word a cycle. ``tdc_ready`` comes from a flop and does
 not depend on ``tdc_valid`` in the same cycle. It is low in these cases:
 
-* while the core domain or the partition is in reset (section Resets),
+* while the partition is in reset, from two ``clk`` edges after the core domain
+  enters reset (section Resets),
 * while a restart is pending after a burst start (section Timing inputs),
 * while the word at the head of the port is held and one more word waits behind
   it. At most one word is accepted behind a held word.
@@ -535,7 +536,7 @@ The CRC-32 is the IEEE 802.3 CRC as zlib computes it (reflected, initial value
 of the packet, each taken as eight bytes with bits 7:0 first. The trailer is not
 covered.
 
-As an example, frame 3 with sequence number 7 closes with board 5 missing and
+As an example, frame 3 with sequence number 35 closes with board 5 missing and
 three primitives: board 0, channel 5, edge 0, coarse 0x12, fine 3, width 10
 (0x0050918A), board 4, channel 9, edge 1, coarse 0x12, fine 7, width 20
 (0x20989394), and board 2, channel 100, edge 0, coarse 0x40, fine 0, width 5
@@ -547,13 +548,13 @@ three primitives: board 0, channel 5, edge 0, coarse 0x12, fine 3, width 10
    * - Word
      - Value
    * - Header
-     - 0x060040000E000000
+     - 0x0600400046000000
    * - Pair
      - 0x402848C520989394
    * - Single
      - 0x8B21000280000000
    * - Trailer
-     - 0xC00000034129A146
+     - 0xC0000003903AE5C1
 
 An empty frame 0 with sequence number 0 and no board missing is the header
 0x0000000000000000 and the trailer 0xC00000006522DF69.
@@ -576,11 +577,12 @@ sections Deadlines and Burst start and end. A rising edge of ``burst_start`` is
 ignored while a restart is pending. A rising edge of ``burst_end`` is ignored
 while the block is not running and while a restart is pending.
 
-From the eighth ``clk`` edge after ``burst_start`` is first sampled high, no TDC
-port accepts a word until the restart has reached the partitions. Words accepted
-before then belong to the old numbering. A board must not offer a word of its
-new frame 0 earlier than that, and a word it offers later waits at the port
-until the restart.
+From the fourth ``clk`` edge after ``burst_start`` is first sampled high, the TDC
+ports may be held until the restart has reached the partitions, and from the
+eighth edge no TDC port accepts a word until then. Words accepted before the
+fourth edge belong to the old numbering. A word on offer from the fourth edge is
+taken after the restart, in the new numbering, so a board must offer no word of
+its old numbering from that edge and no word of its new frame 0 before it.
 
 
 Registers
@@ -641,8 +643,8 @@ keep their value. With ``axil_rready`` high, a read completes within 16
      - FRAMES_TIMEOUT
      - RO
      - 0
-     - Frames closed by deadline, including those closed by a burst start,
-       32-bit wrapping
+     - Frames closed by deadline, including those that a burst start closes
+       with a board missing, 32-bit wrapping
    * - 0x01C
      - DUP_DROPPED
      - RO
@@ -686,18 +688,23 @@ to a read-only or unmapped address is ignored with OKAY. Unused register bits
 read 0.
 
 STATUS is served in the register domain from a copy of B, D and running that is
-taken from the core domain every ``reg_clk`` cycle. While the core domain is in
-reset the copy reads 0 and bit 17 reads 1, and the read ends with OKAY. Reads at
-0x014 and above are served from the ``clk`` domain over the ``csr_`` bridge, and
-a read there that finds the core domain in reset ends with SLVERR and data 0.
+taken from the core domain every ``reg_clk`` cycle. The copy lags the core domain
+by up to three ``reg_clk`` cycles. While the core domain is in reset the copy
+reads 0 and bit 17 reads 1, and the read ends with OKAY. Reads at 0x014 and above
+are served from the ``clk`` domain over the ``csr_`` bridge, and a read there
+that finds the core domain in reset ends with SLVERR and data 0. A read whose
+address is taken within one ``reg_clk`` cycle after the core domain enters reset
+or three after the partitions leave it, or that is in flight at the entry and
+ends within four ``reg_clk`` cycles of it, may end with OKAY or SLVERR.
 
 Writing 1 to CTRL bit 1 clears FRAMES_CLOSED, FRAMES_TIMEOUT, DUP_DROPPED and
 all MISSED, STORED, LATE, HELD and PARITY counters. A count in the same cycle as the
 clear is lost. A read taken after the write response of the clear returns a
 count that started at the clear.
 
-A new CTRL, TIMEOUT or DUP_CFG value takes effect in the ``clk`` domain within a
-few cycles of the write response. The deadline compare uses the current TIMEOUT,
+A new CTRL, TIMEOUT or DUP_CFG value is used in the ``clk`` domain from the
+first ``clk`` edge after the one at which ``axil_bvalid`` rises. A read taken
+after the cycle that takes a write returns the written value. The deadline compare uses the current TIMEOUT,
 so a change applies at once to the oldest open frame.
 
 
@@ -860,6 +867,8 @@ Requests that meet
    * - A counter read taken by AXI4-Lite in the cycle of the clear's write
      - Free. After the clear's write response the order is fixed as given under
        Registers.
+   * - A counter read in flight when a clear is written
+     - Free.
    * - Primitives of two boards with equal keys
      - The lower board goes first, in the partition and at the top. Primitives
        of one board with equal keys keep their stored order.
@@ -869,7 +878,10 @@ Requests that meet
        close decision, and otherwise by deadline with the board marked missing.
        The mask, MISSED and FRAMES_TIMEOUT agree with the outcome. A report for
        a frame already closed is ignored, and the board's next frame is stored
-       as usual.
+       as usual. A deadline close is decided at the third ``clk`` edge after the
+       one that samples the ``tick40`` pulse that takes T to the deadline, so an
+       end marker that its port takes, and does not hold, at or before that edge
+       counts.
    * - A word and the close of its frame
      - A word of frame n accepted before the close can start (before the tick40
        pulse that takes T to the deadline, or before the acceptance of the last
@@ -894,5 +906,10 @@ Requests that meet
        counter.
    * - A burst start and a burst end in the same cycle
      - The start is taken and the end is ignored.
+   * - A burst start and the close of the oldest frame
+     - A close decided at or before the edge that first samples ``burst_start``
+       high is made, and the frame is sent. With B = D at the next edge, no
+       later close is made and the frame is discarded with the open frames.
+       Otherwise the flush closes it and it is sent.
    * - End-marker reports of several boards in the same cycle
      - All are recorded.

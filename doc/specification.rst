@@ -199,13 +199,15 @@ Burst start and end
 -------------------
 
 A rising edge of ``burst_start`` restarts the frame numbering. All TDC ports are
-held (``close_hold``) from then until the restart has reached the partitions.
+held (``close_hold``) from the fourth ``clk`` edge after it until the restart has
+reached the partitions.
 
-* If B = D, no closed frame waits to drain and the restart follows at once.
+* If B = D, no closed frame waits to drain and the restart follows once the
+  hold has reached the ports.
   Words already stored in open frames are discarded.
 * Otherwise the controller closes all frames of the window B to B + F - 1, one a
-  cycle as the window allows, each counted as a close by deadline. The restart
-  follows once D = B.
+  cycle as the window allows, each counted as a close by deadline unless all its
+  end markers were in. The restart follows once D = B.
 
 The restart clears T, B, D and the sequence number, and sends ``close_restart``
 to all partitions. There each board gets board frame 0, lag 0 and loses the lost
@@ -244,6 +246,7 @@ checked against the eight primitives of its frame that came just before it in
 the merged stream, whether those were kept or not. When any of them forms a
 duplicate with it, the newer primitive is dropped and DUP_DROPPED counts it. K
 and W are fields of DUP_CFG. K = 0, or CTRL bit 0 clear, turns the filter off.
+A new setting applies from one primitive on, which can lie inside a frame.
 
 
 Link packet
@@ -941,6 +944,28 @@ burst start and with a frame already closed, lose one end marker to a bad bit 6,
 take PARITY of one board past 65,535 with ``tdc_ready`` never low, clear it
 through CTRL bit 1, and read it in the first cycle after each reset ends.
 
+A second bench of the top, ``l0c_rules_tb``, checks two rules at the ports with
+its own drivers and link monitor, in both designs. It counts for coverage and
+mutants in the top's sign-off, though not at a release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Content
+   * - burst_hold
+     - A burst start with B = D while board 5 offers words of its closed frame
+       one a cycle up to the third edge after the start. No port takes a word
+       from the fourth edge until the restart, the ports are held by the
+       eighth, the old words count in LATE and none leaves on the link, and the
+       seven new frames leave with exactly their primitives.
+   * - reset_ports
+     - Six register resets into reads and writes offered in every cycle, with
+       no ready and no response valid on any channel at any ``reg_clk`` edge of
+       the reset, then a core reset while a packet leaves, with ``link_valid``
+       low at every ``clk`` edge of the reset
+
 The partition's bench has its own checks of the ``drain_`` and ``csr_`` rules of
 the interface specification. It predicts each frame's tokens from the words it
 sends, and counts STORED, LATE, HELD and, in the ECO design, PARITY from its
@@ -1042,8 +1067,9 @@ New registers take clock and reset from the trees of the registers beside them.
 A group of up to eight joins a net of the same depth within 60 um that has room,
 or else gets a new repeater of the leaf's kind on a net one level up, so the
 kit's fanout limit of 8 holds and the new registers sit as deep in the tree as
-their neighbours. The new registers are not scan cells and join no chain, so the
-eight chains keep their lengths (362 registers on chains 0 to 6, 359 on chain 7).
+their neighbours. The 68 new registers of each partition are scan flops, each
+joined to the chain of a neighbour, with the chain lengths given in the
+integration notes, section Scan and test.
 
 New cells go to free sites next to the cells they connect to. The filler cells
 are removed first, and every frozen cell is locked from the first placement to
@@ -1058,6 +1084,6 @@ the top, where the partition's clock arrives after the top's.
 The ECO has its own sign-off configuration with the partition's locked limits.
 It keeps the ports, the pin shapes and their order, the outline and the place of
 every start cell, the SRAMs included. The changed instances (added, removed,
-resized and moved) must stay under 5% of the frozen partition's 17,439 placed
-cells, so at most 871. The edit itself adds 512 cells: 140 in the input checkers,
+resized and moved) must stay under 5% of the frozen partition's 16,493 placed
+cells, so at most 824, which the ECO's sign-off configuration checks as a goal. The edit itself adds 512 cells: 140 in the input checkers,
 316 in the counters, 35 in the read path and 21 clock and reset repeaters.
