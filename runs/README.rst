@@ -81,4 +81,8 @@ Run                    Level      Stage reached   WNS (ns)  TNS (ns)  Hold (ns) 
 ``drcx-05``            l0c_top    extra DRC       n/a       n/a       n/a        n/a       incomplete  279,579
 ``drcx-06``            l0c_top    ECO extra DRC   n/a       n/a       n/a        n/a       incomplete  279,579
 ``drcx-07``            both       own extra DRC   n/a       n/a       n/a        n/a       incomplete  n/a
+``route-05``           l0c_top    GDS, F = 12     +0.230    0         +0.048     410       0           278,068
+``route-05``           l0c_top    timing, layout  +0.240    0         +0.071     n/a       n/a         278,068
+``route-05``           both       flat, frozen    +0.240    0         +0.059     n/a       n/a         n/a
+``bench-02``           l0c_top    rules bench     n/a       n/a       n/a        n/a       n/a         n/a
 =====================  =========  ==============  ========  ========  =========  ========  ==========  ============
