@@ -49,8 +49,8 @@ chip's clock tree must allow for this insertion delay. It is the mean arrival
 of the rising edge at a level's own registers, counted from its clock port,
 with SRAMs and partitions left out at the top. The top's trees are balanced to
 the partitions' insertion delay, which the top's trunk adds to. The figures
-come from the hand-off constraints of release 1.1's frozen layouts, as ``make
-handoff`` built them in run ``signoff-10``, with the extraction of each corner
+come from the hand-off constraints of release 1.2's frozen layouts, as ``make
+handoff`` built them in run ``signoff-11``, with the extraction of each corner
 (release 1.0, run ``route-04``: 2.096, 1.867 and 1.301 ns at the slow corner). The ECO partition's
 figures are given with its hand-off constraints, and differ from the frozen
 partition's by a few picoseconds.
@@ -63,13 +63,13 @@ partition's by a few picoseconds.
      - Typical (ns)
      - Fast (ns)
    * - ``clk`` at the top's registers
-     - 1.915
-     - 1.204
-     - 0.807
+     - 2.010
+     - 1.270
+     - 0.857
    * - ``reg_clk`` at the top's registers
-     - 1.596
-     - 0.982
-     - 0.641
+     - 1.802
+     - 1.125
+     - 0.753
    * - ``clk`` inside a partition, from its clock pin
      - 1.340
      - 0.878
@@ -136,7 +136,8 @@ the outline's height, 524.5 um. The core has a placement blockage and routing
 blockages on Metal1 to Metal4 over it, so it places no cell there and routes no
 wire on those layers. The keep-out check found no cell and no Metal1 to Metal4
 shape there in the routed layouts of either design, in release 1.0 (run
-``checks-03``) and in release 1.1 (run ``signoff-10``). The
+``checks-03``), in release 1.1 (run ``signoff-10``) and in release 1.2 (run
+``signoff-11``). The
 monitor can use Metal1 to Metal4 there and bring its wiring out across the
 north or east edge of the core. Metal5 is not blocked in the layout, so a later
 layout could route over the monitor on Metal5, which the abstract still
@@ -214,7 +215,7 @@ The core has eight scan chains. Chain k starts at ``scan_in[k]``, passes segment
 k of the top and then chain k of each partition from ``u_quad0`` to ``u_quad3``,
 and ends at ``scan_out[k]``. A lockup latch is placed wherever a chain changes
 clock tree. The chain lengths below were counted by the floorplan check on the
-routed layouts of release 1.1, frozen and ECO (run ``signoff-10``). The ECO's
+routed layouts of release 1.2, frozen and ECO (run ``signoff-11``). The ECO's
 68 new registers in each partition are scan flops, each joined to the chain of
 the register beside which it is placed, so the ECO lengthens some chains.
 
@@ -228,53 +229,53 @@ the register beside which it is placed, so the ECO lengthens some chains.
      - Each partition, ECO
      - Whole chain, ECO
    * - 0
-     - 303
+     - 304
      - 362
-     - 1,751
+     - 1,752
      - 362
-     - 1,751
+     - 1,752
    * - 1
-     - 303
+     - 304
      - 362
-     - 1,751
+     - 1,752
      - 363
-     - 1,755
+     - 1,756
    * - 2
-     - 303
+     - 304
      - 362
-     - 1,751
+     - 1,752
      - 363
-     - 1,755
+     - 1,756
    * - 3
-     - 303
+     - 304
      - 362
-     - 1,751
+     - 1,752
      - 364
-     - 1,759
+     - 1,760
    * - 4
-     - 303
+     - 304
      - 362
-     - 1,751
+     - 1,752
      - 362
-     - 1,751
+     - 1,752
    * - 5
-     - 303
+     - 304
      - 362
-     - 1,751
+     - 1,752
      - 362
-     - 1,751
+     - 1,752
    * - 6
-     - 303
+     - 304
      - 362
-     - 1,751
+     - 1,752
      - 376
-     - 1,807
+     - 1,808
    * - 7
-     - 303
+     - 298
      - 359
-     - 1,739
+     - 1,734
      - 409
-     - 1,939
+     - 1,934
 
 .. list-table::
    :header-rows: 1
@@ -444,8 +445,8 @@ What is not checked
 
 * The Liberty views are not compared with the layouts that they come from, and
   sign-off times the top by the partition's view. Flat timing across both
-  levels is the project's own check, on its own extraction (runs ``checks-03``
-  and ``signoff-10`` for both designs).
+  levels is the project's own check, on its own extraction (runs ``checks-03``,
+  ``signoff-10`` and ``signoff-11`` for both designs).
 * Flat timing runs at the slow and fast corners only. The typical views and
   parasitics are not timed flat.
 * The kit's extra DRC rules pass on the partitions of both designs. On the top
@@ -456,7 +457,8 @@ What is not checked
   core for 5 h 21 min, 5 h 47 min and 6 h 20 min without a result when it was
   stopped. Runs ``drcx-01`` to ``drcx-03`` gave no result from that deck either,
   and the project's own deep-mode check of the kit's deck did not end on any top
-  within a session (run ``drcx-07``).
+  within a session (run ``drcx-07``). The extra rules were not run on release
+  1.2's top.
 * Density is not checked, since the core is handed off without fill, and the
   chip's fill and its effect on the core's timing are not analysed.
 * Antenna values in the abstracts are checked against the layout, and the top's

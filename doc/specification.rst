@@ -352,16 +352,17 @@ Placed size
 
 The estimates counted the synthesized logic and registers but not what the
 layout adds. The planned size is therefore the placed count of the routed
-layouts of run area-02, taken by ``make cell-kinds``: 16,493 cells in the
-partition and 15,705 at the top, or 81,677 in the core with four partitions.
+layouts of runs area-02 (partition) and route-05 (top), taken by ``make
+cell-kinds``: 16,493 cells in the partition and 15,659 at the top, or 81,631 in
+the core with four partitions.
 Release 1.0 placed 17,518, 16,585 and 86,657 (run route-04). Fill cells, the
 SRAMs and the placed partitions are not counted as cells.
 
-Synthesis at F = 12 gives 14,006 cells in the partition and 12,487 at the top.
+Synthesis at F = 12 gives 14,006 cells in the partition and 12,543 at the top.
 The top is synthesized against the partition's timing view, so its count moves
-a little with each partition layout (12,472 for release 1.0). The scan swap
-exchanges flops for their scan twins one for one, so the 2,894 and 2,434
-registers keep their count. The layout removes the buffers of synthesis and
+a little with each partition layout (12,472 for release 1.0, 12,487 for release
+1.1). The scan swap exchanges flops for their scan twins one for one, so the
+2,894 and 2,436 registers keep their count. The layout removes the buffers of synthesis and
 some of its inverters and then adds the clock trees, the repair buffers, the
 hold delay cells, the port buffers, the tie cells and the antenna diodes.
 
@@ -379,14 +380,14 @@ hold delay cells, the port buffers, the tie cells and the antenna diodes.
      - 10,276
      - 10,271
      - 8,821
-     - 9,223
-     - 50,307
+     - 8,891
+     - 49,975
    * - Logic remapped by repair
      - 75
      - 46
      - 408
-     - 0
-     - 184
+     - 379
+     - 563
    * - Registers, plain
      - 1
      - 1
@@ -397,8 +398,8 @@ hold delay cells, the port buffers, the tie cells and the antenna diodes.
      - 2,893
      - 2,893
      - 2,424
-     - 2,424
-     - 13,996
+     - 2,426
+     - 13,998
    * - Lockup latches
      - 0
      - 0
@@ -415,26 +416,26 @@ hold delay cells, the port buffers, the tie cells and the antenna diodes.
      - 511
      - 495
      - 513
-     - 533
-     - 2,513
+     - 516
+     - 2,496
    * - Clock delay cells
      - 0
      - 0
      - 2
-     - 1
-     - 1
+     - 2
+     - 2
    * - Repair buffers and inverters
      - 2,340
      - 2,187
      - 2,858
-     - 2,193
-     - 10,941
+     - 2,187
+     - 10,935
    * - Hold delay cells
      - 105
      - 128
      - 66
-     - 196
-     - 708
+     - 110
+     - 622
    * - Port buffers, TDC ports
      - 136
      - 136
@@ -445,8 +446,8 @@ hold delay cells, the port buffers, the tie cells and the antenna diodes.
      - 108
      - 108
      - 164
-     - 160
-     - 592
+     - 163
+     - 595
    * - Scan chain port buffers
      - 16
      - 16
@@ -457,20 +458,20 @@ hold delay cells, the port buffers, the tie cells and the antenna diodes.
      - 1,017
      - 169
      - 720
-     - 364
-     - 1,040
+     - 370
+     - 1,046
    * - Antenna diodes
      - 34
      - 37
      - 20
-     - 22
-     - 170
+     - 26
+     - 174
    * - Placed cells
      - 17,518
      - 16,493
      - 16,585
-     - 15,705
-     - 81,677
+     - 15,659
+     - 81,631
    * - SRAMs
      - 4
      - 4
@@ -481,15 +482,14 @@ hold delay cells, the port buffers, the tie cells and the antenna diodes.
      - 20.51
      - 20.39
      - 106.86
-     - 106.15
-     - 106.15
+     - 106.11
+     - 106.11
 
 The core column is four partitions and the top of the present layouts. The
 power of the top includes its four partitions and the SRAMs, as sign-off's
 figure does, on the workload run at the typical corner: release 1.0's from run
-signoff-07, the present from runs signoff-09 and signoff-10. The ECO design
-reads 21.10 mW in the partition and 108.80 mW at the top (release 1.0: 21.10
-and 109.22).
+signoff-07, the present from run signoff-11. The ECO design reads 21.10 mW in
+the partition and 108.77 mW at the top (release 1.0: 21.10 and 109.22).
 
 One tie cell holds up to eight tied pins of one SRAM side within 40 um, which
 the fanout limit of 8 allows (run tie-01). The partition's 169 tie cells hold
@@ -503,15 +503,15 @@ Both levels stay above the estimates for the following reasons.
 * The fanout limit of 8, which sign-off holds on every net, asks at least 415
   buffers for each net of 2,899 loads. The partition has two, its reset and
   its scan enable, and their trees take 1,046 of the cells that its layout
-  adds. The scan enable of the top reaches 2,434 registers and the four
+  adds. The scan enable of the top reaches 2,436 registers and the four
   partitions.
 * Sign-off asks a buffer at each port, at each level that it judges. Every
   TDC input therefore passes a buffer at the core's pin and another at the
-  partition's pin (1,088 cells in the core). The top adds 106 hold delay cells
-  on these ports.
-* At the top, synthesis alone gives 12,487 cells against the estimate of
+  partition's pin (1,088 cells in the core). Hold repair adds four buffers on
+  these ports at the top (run route-05).
+* At the top, synthesis alone gives 12,543 cells against the estimate of
   12,000.
-* The clock trees (2,513 cells) and the hold delay cells (708) follow from the
+* The clock trees (2,496 cells) and the hold delay cells (622) follow from the
   fanout limit on the clocks and from the hold margins.
 
 Clocks, resets and modes

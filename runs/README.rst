@@ -85,4 +85,10 @@ Run                    Level      Stage reached   WNS (ns)  TNS (ns)  Hold (ns) 
 ``route-05``           l0c_top    timing, layout  +0.240    0         +0.071     n/a       n/a         278,068
 ``route-05``           both       flat, frozen    +0.240    0         +0.059     n/a       n/a         n/a
 ``bench-02``           l0c_top    rules bench     n/a       n/a       n/a        n/a       n/a         n/a
+``signoff-11``         l0c_quad   sign-off PASS   +1.675    0         +0.059     n/a       0           304,028
+``signoff-11``         l0c_top    sign-off PASS   +0.240    0         +0.071     n/a       0           278,068
+``signoff-11``         l0c_quad   ECO PASS        +0.858    0         +0.066     n/a       0           315,978
+``signoff-11``         l0c_top    ECO PASS        +0.240    0         +0.071     n/a       0           278,068
+``signoff-11``         both       flat, frozen    +0.240    0         +0.059     n/a       n/a         n/a
+``signoff-11``         both       flat, ECO       +0.240    0         +0.066     n/a       n/a         n/a
 =====================  =========  ==============  ========  ========  =========  ========  ==========  ============
