@@ -694,8 +694,9 @@ reads 0 and bit 17 reads 1, and the read ends with OKAY. Reads at 0x014 and abov
 are served from the ``clk`` domain over the ``csr_`` bridge, and a read there
 that finds the core domain in reset ends with SLVERR and data 0. A read whose
 address is taken within one ``reg_clk`` cycle after the core domain enters reset
-or three after the partitions leave it, or that is in flight at the entry and
-ends within four ``reg_clk`` cycles of it, may end with OKAY or SLVERR.
+or from one ``reg_clk`` cycle before the partitions leave it to three after, or
+that is in flight at the entry and ends within four ``reg_clk`` cycles of it, may
+end with OKAY or SLVERR.
 
 Writing 1 to CTRL bit 1 clears FRAMES_CLOSED, FRAMES_TIMEOUT, DUP_DROPPED and
 all MISSED, STORED, LATE, HELD and PARITY counters. A count in the same cycle as the
