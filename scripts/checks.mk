@@ -279,6 +279,43 @@ extra-drc-fails:
 	  > $(CHECKS_DIR)/cases/extra_drc/check.log
 	grep -q "^  LU.c1: 1 in latchup_far_tie$$" $(CHECKS_DIR)/cases/extra_drc/check.log
 
+# The latch-up rules LU.c and LU.c1 alone, the part of the extra rules that neither sign-off's run
+# nor the deep-mode check above ended on the top: the kit's deck cut down to these two rules and
+# the layers that they derive, run flat in tiles on several threads. A tile sees 20 um of its
+# neighbours, and the rules reach 6 um from a contact. A marker that crosses a tile line comes in
+# parts and is counted once, as the region that they merge into. Markers in the kit's SRAMs count
+# here, since a flat run cannot tell them apart.
+LATCHUP_RULES := LU.c LU.c1
+LATCHUP_TILE := 200
+LATCHUP_BORDER := 20
+LATCHUP_HOURS ?= 2
+latchup_drc = $(CHECKS_PYTHON) scripts/check_extra_drc.py --gds $(1) --top $(2) --out $(3) \
+  --threads $(EXTRA_DRC_THREADS) --hours $(LATCHUP_HOURS) --rules $(LATCHUP_RULES) \
+  --tile $(LATCHUP_TILE) --border $(LATCHUP_BORDER)
+
+check-latchup: $(l0c_top_RESULTS)/6_final.gds
+	$(call latchup_drc,$<,l0c_top,$(CHECKS_DIR)/latchup/l0c_top)
+
+check-latchup-eco: $(ECO_TOP_RESULTS)/6_final.gds
+	$(call latchup_drc,$<,l0c_top,$(CHECKS_DIR)/latchup/l0c_top_eco)
+
+# the far substrate tie must give LU.c1 once, the far NWell tie LU.c once; and substrate ties that cross the tile lines, half of them too long,
+# must give one LU.c1 for each long one, which the case's generator counts
+latchup-fails:
+	@mkdir -p $(CHECKS_DIR)/cases/latchup
+	$(CHECKS_PYTHON) tests/cases/latchup_far_tie.py $(CHECKS_DIR)/cases/latchup/latchup_far_tie.gds
+	! $(call latchup_drc,$(CHECKS_DIR)/cases/latchup/latchup_far_tie.gds,latchup_far_tie,$(CHECKS_DIR)/cases/latchup/far_tie) \
+	  > $(CHECKS_DIR)/cases/latchup/far_tie.log
+	grep -q "^  LU.c1: 1 in latchup_far_tie$$" $(CHECKS_DIR)/cases/latchup/far_tie.log
+	$(CHECKS_PYTHON) tests/cases/latchup_far_tie.py $(CHECKS_DIR)/cases/latchup/latchup_far_ntie.gds nwell
+	! $(call latchup_drc,$(CHECKS_DIR)/cases/latchup/latchup_far_ntie.gds,latchup_far_ntie,$(CHECKS_DIR)/cases/latchup/far_ntie) \
+	  > $(CHECKS_DIR)/cases/latchup/far_ntie.log
+	grep -q "^  LU.c: 1 in latchup_far_ntie$$" $(CHECKS_DIR)/cases/latchup/far_ntie.log
+	long=$$($(CHECKS_PYTHON) tests/cases/latchup_tile_lines.py $(CHECKS_DIR)/cases/latchup/latchup_tile_lines.gds) && \
+	! $(call latchup_drc,$(CHECKS_DIR)/cases/latchup/latchup_tile_lines.gds,latchup_tile_lines,$(CHECKS_DIR)/cases/latchup/tile_lines) \
+	  > $(CHECKS_DIR)/cases/latchup/tile_lines.log && \
+	test "$$(grep '^  LU' $(CHECKS_DIR)/cases/latchup/tile_lines.log)" = "  LU.c1: $$long in latchup_tile_lines"
+
 # the four-state run is the simulator's, in the tools' own include
 include tools/checks_sim.mk
 
@@ -292,17 +329,18 @@ run_each = failed=""; \
   test -z "$$failed" || { echo "$(2):$$failed"; exit 1; }
 
 OWN_CHECKS := check-flat-timing check-clock-skew check-scan-flush check-reset-x check-utilization \
-  check-channels check-keepout check-pins check-partition-layers check-ir-share
+  check-channels check-keepout check-pins check-partition-layers check-ir-share check-latchup
 own-checks: checks-layouts
 	@$(call run_each,$(OWN_CHECKS),own checks failed,CHECKS_KEEP_LAYOUTS=1)
 
 # each check seen to fail on its bad input
 OWN_CHECKS_FAIL := flat-timing-fails clock-skew-fails scan-flush-fails reset-x-fails utilization-fails targets-fails \
-  cell-kinds-fails repair-sources-fails extra-drc-fails
+  cell-kinds-fails repair-sources-fails extra-drc-fails latchup-fails
 own-checks-fail:
 	@$(call run_each,$(OWN_CHECKS_FAIL),checks that passed a bad input)
 
 .PHONY: own-checks own-checks-fail checks-layouts check-flat-timing check-clock-skew check-scan-flush check-utilization \
   check-channels check-keepout check-pins check-partition-layers check-ir-share check-eco-share \
   flat-timing-fails clock-skew-fails scan-flush-fails utilization-fails targets-fails cell-kinds cell-kinds-fails \
-  repair-sources repair-sources-fails check-extra-drc check-extra-drc-eco extra-drc-fails
+  repair-sources repair-sources-fails check-extra-drc check-extra-drc-eco extra-drc-fails \
+  check-latchup check-latchup-eco latchup-fails

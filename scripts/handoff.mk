@@ -151,7 +151,7 @@ own-checks-eco: $(ECO_DESIGN)
 # runs to its end, and the target fails at the end if any failed. A level whose layout failed to
 # build is not signed off, since its run would judge an older layout.
 SIGNOFF_LEVELS := l0c_quad:gds-quad l0c_top:gds-top l0c_quad_eco:eco l0c_top_eco:gds-top-eco
-SIGNOFF_OWN := own-checks own-checks-eco check-eco-share check-floorplan check-floorplan-top \
+SIGNOFF_OWN := own-checks own-checks-eco check-latchup-eco check-eco-share check-floorplan check-floorplan-top \
   check-floorplan-routed check-floorplan-eco handoff
 
 signoff:
