@@ -195,8 +195,8 @@ REPAIR_SOURCES_STAGES := 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan
   3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp 4_1_cts 5_1_grt 5_2_route \
   5_3_fillcell 6_1_fill 6_final
 REPAIR_SOURCES_QUAD_LEF ?= $(REPAIR_SOURCES_FLOW)/l0c_quad/views/l0c_quad.lef
-# placed cells of release 1.0 (specification, section Placed size)
-REPAIR_SOURCES_PLACED ?= l0c_quad:17518 l0c_top:16585
+# placed cells of release 1.2 (specification, section Placed size)
+REPAIR_SOURCES_PLACED ?= l0c_quad:16493 l0c_top:15659
 repair_sources_db = $(REPAIR_SOURCES_FLOW)/$(1)/results/ihp-sg13g2/$(1)/base/$(2).odb
 repair_sources_defs = $(foreach stage,$(REPAIR_SOURCES_STAGES),$(REPAIR_SOURCES_DIR)/$(1)/$(stage).def)
 
