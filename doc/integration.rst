@@ -457,8 +457,12 @@ What is not checked
   core for 5 h 21 min, 5 h 47 min and 6 h 20 min without a result when it was
   stopped. Runs ``drcx-01`` to ``drcx-03`` gave no result from that deck either,
   and the project's own deep-mode check of the kit's deck did not end on any top
-  within a session (run ``drcx-07``). The extra rules were not run on release
-  1.2's top.
+  within a session (run ``drcx-07``). Sign-off's run of the extra rules was
+  tried again on release 1.2's top, which release 1.3 keeps (run ``drcx-08``).
+  The latch-up rules alone, run by the project's own check flat in 200 um tiles
+  (``make check-latchup``), found no marker on either top of release 1.2 or 1.3
+  (runs ``drcx-08`` and ``signoff-12``). Tiles are not the kit's way of running
+  these rules, and that they never hide a marker is not shown.
 * Density is not checked, since the core is handed off without fill, and the
   chip's fill and its effect on the core's timing are not analysed.
 * Antenna values in the abstracts are checked against the layout, and the top's

@@ -11,8 +11,8 @@ to those two rules and the layer derivations that they use, run flat in tiles of
 20 um of context on eight threads, markers counted as the regions that their tile parts merge
 into.
 
-The GDS files were those that make rebuilt from commit 78bf45f with an empty flow folder. Their
-DEF and database files are byte for byte those of the release run ``signoff-11`` (commit
+The GDS files were those that make rebuilt, both levels from synthesis on, at commit 2bc22c9.
+Their DEF and database files are byte for byte those of the release run ``signoff-11`` (commit
 0377f74). Sign-off's own run of the extra rules on the frozen top ran beside it (below).
 
 Results
