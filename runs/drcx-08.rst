@@ -69,6 +69,16 @@ Deck       Ended (UTC)   Time          Result
 =========  ============  ============  ======================================
 extra2     03:58         2,826 s       0 markers
 extra1     04:11         3,605 s       0 markers
+extra5     04:35         1,456 s       0 markers
+extra3     04:50         3,115 s       0 markers
+wells      04:48         762 s         0 markers
+front      05:10         1,313 s       0 markers
+back       05:10         1,200 s       0 markers
+extra0     06:44         12,827 s      0 markers
 =========  ============  ============  ======================================
 
-The other decks had not ended when this record was written.
+Deck ``extra4`` (the latch-up rules) had not ended at 06:45 UTC, after 3 h 35 min. The
+release run ``signoff-12`` and the own checks ran beside this run from 04:19 to 06:05, so its
+decks took longer than in run ``drcx-06``, ``extra0`` excepted (3 h 34 min against 4 h 41 min).
+So on release 1.2's top, as on the earlier tops, every deck of sign-off's run but the latch-up
+deck ended with no marker.
