@@ -92,6 +92,7 @@ Run                    Level      Stage reached   WNS (ns)  TNS (ns)  Hold (ns) 
 ``signoff-11``         both       flat, frozen    +0.240    0         +0.059     n/a       n/a         n/a
 ``signoff-11``         both       flat, ECO       +0.240    0         +0.066     n/a       n/a         n/a
 ``drcx-08``            l0c_top    latch-up, own   n/a       n/a       n/a        n/a       0           278,068
+``drcx-08``            l0c_top    extra DRC PASS  n/a       n/a       n/a        n/a       0           278,068
 ``drcx-08``            l0c_top    ECO latch-up    n/a       n/a       n/a        n/a       0           278,068
 ``signoff-12``         l0c_quad   sign-off PASS   +1.675    0         +0.059     n/a       0           304,028
 ``signoff-12``         l0c_top    sign-off PASS   +0.240    0         +0.071     n/a       0           278,068

@@ -77,8 +77,15 @@ back       05:10         1,200 s       0 markers
 extra0     06:44         12,827 s      0 markers
 =========  ============  ============  ======================================
 
-Deck ``extra4`` (the latch-up rules) had not ended at 06:45 UTC, after 3 h 35 min. The
-release run ``signoff-12`` and the own checks ran beside this run from 04:19 to 06:05, so its
-decks took longer than in run ``drcx-06``, ``extra0`` excepted (3 h 34 min against 4 h 41 min).
-So on release 1.2's top, as on the earlier tops, every deck of sign-off's run but the latch-up
-deck ended with no marker.
+Deck ``extra4``, the latch-up rules ``LU.c`` and ``LU.c1``, ended at 08:04 UTC after 17,585 s
+(4 h 53 min) with no marker, the first time that it ended on a top. Sign-off's verdict on the
+group::
+
+   PASS  drc          3 of 3 items passed, 17741 s
+   SIGNOFF PARTIAL l0c_top (not signed off): 1 passed; not run: ...
+
+The release run ``signoff-12`` and the own checks ran beside this run from 04:19 to 06:05, and
+``extra0`` took 3 h 34 min against 4 h 41 min in run ``drcx-06``. So sign-off's drc check with
+the kit's extra rules passes on release 1.2's frozen top, which release 1.3 keeps. It was not
+run on the ECO top, and the committed configurations of the tops still leave the extra rules
+out, since each run of them takes about five hours.
