@@ -944,8 +944,8 @@ burst start and with a frame already closed, lose one end marker to a bad bit 6,
 take PARITY of one board past 65,535 with ``tdc_ready`` never low, clear it
 through CTRL bit 1, and read it in the first cycle after each reset ends.
 
-A second bench of the top, ``l0c_rules_tb``, checks two rules at the ports with
-its own drivers and link monitor, in both designs. It counts for coverage and
+A second bench of the top, ``l0c_rules_tb``, checks the rules of a burst start
+and of the resets at the ports with its own drivers and link monitor, in both designs. It counts for coverage and
 mutants in the top's sign-off, though not at a release.
 
 .. list-table::
@@ -960,6 +960,13 @@ mutants in the top's sign-off, though not at a release.
        from the fourth edge until the restart, the ports are held by the
        eighth, the old words count in LATE and none leaves on the link, and the
        seven new frames leave with exactly their primitives.
+   * - restart_waiting
+     - With B = D = 20, board 5 opens and ends frames 20 to 31, then offers the
+       open marker of its next frame (number 0, twelve frames ahead, so held)
+       and one primitive, which waits behind it with ``tdc_ready`` low. A burst
+       start follows. Both words count in LATE and neither leaves on the link,
+       although the new numbering would store them, and the three new frames
+       leave with exactly their primitives.
    * - reset_ports
      - Six register resets into reads and writes offered in every cycle, with
        no ready and no response valid on any channel at any ``reg_clk`` edge of

@@ -31,7 +31,7 @@ lib = { slow = "$views/l0c_quad_slow.lib", typical = "$views/l0c_quad_typ.lib", 
 [[extra_bench]]
 top = "l0c_rules_tb"
 files = ["tb/l0c_tb_pkg.sv", "tb/l0c_rules_tb.sv"]
-plusargs = ["+test=burst_hold", "+test=reset_ports"]
+plusargs = ["+test=burst_hold", "+test=restart_waiting", "+test=reset_ports"]
 
 [[crossing]]
 scheme = "synchroniser"

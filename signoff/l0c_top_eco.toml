@@ -48,7 +48,7 @@ report = "$quad_report"
 [[extra_bench]]
 top = "l0c_rules_tb"
 files = ["$eco/src/tb/l0c_tb_pkg.sv", "$eco/src/tb/l0c_rules_tb.sv"]
-plusargs = ["+test=burst_hold", "+test=reset_ports"]
+plusargs = ["+test=burst_hold", "+test=restart_waiting", "+test=reset_ports"]
 
 [[crossing]]
 scheme = "synchroniser"

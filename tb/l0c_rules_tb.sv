@@ -268,11 +268,60 @@ module l0c_rules_tb;
 
   // runs
 
-  task automatic run_burst_hold();
+  // frames 0 to count - 1 close empty and leave before any burst start
+  task automatic close_empty_frames(int count);
     tdc_item_t items[$];
+    logic [35:0] none[$];
     logic [31:0] status;
-    logic [31:0] late_before;
+    logic [1:0] response;
+    for (int f = 0; f < count; f++)
+      for (int b = 0; b < BOARDS; b++) begin
+        maker.frame(f, 0, items);
+        queue_words(b, items);
+      end
+    wait_quiet();
+    for (int f = 0; f < count; f++) begin
+      if (f < packets.size()) check_packet(packets[f], f, f, none);
+      else fail($sformatf("frame %0d did not leave before the burst start", f));
+    end
+    axil_read(ADDR_STATUS, status, response);
+    if (status[4:0] !== 5'(count) || status[12:8] !== 5'(count))
+      fail($sformatf("STATUS reads 0x%08h before the burst start, expected B = D = %0d", status, count));
+  endtask
+
+  // frames 0 to count - 1 of the new numbering from every board, board 5 with two primitives in frame special
+  task automatic queue_new_frames(int count, int special, longint not_before, ref logic [35:0] expected[$]);
+    tdc_item_t items[$];
+    for (int b = 0; b < BOARDS; b++)
+      for (int f = 0; f < count; f++) begin
+        maker.frame(f, (b == 5 && f == special) ? 2 : rng.range(0, 2), items);
+        if (f == 0) items[0].not_before = not_before;
+        foreach (items[i])
+          if (items[i].data[31:25] != 7'd127) expected.push_back({5'(f), link_word(b, odd(items[i].data))});
+        queue_words(b, items);
+      end
+  endtask
+
+  // no old word on the link, the new frames complete, and every old word counted in LATE[5]
+  task automatic check_new_frames(int count, int first_packet, int first_primitive, logic [30:0] old_words[$],
+                                  logic [35:0] expected[$], logic [31:0] late_before);
     logic [31:0] late_after;
+    logic [1:0] response;
+    for (int i = first_primitive; i < link_primitives.size(); i++)
+      if (link_primitives[i] inside {old_words})
+        fail($sformatf("primitive 0x%08h of the old numbering left on the link", link_primitives[i]));
+    if (packets.size() - first_packet != count)
+      fail($sformatf("%0d packets left after the burst start, expected %0d", packets.size() - first_packet, count));
+    for (int f = 0; f < count && first_packet + f < packets.size(); f++)
+      check_packet(packets[first_packet + f], f, f, expected);
+    axil_read(ADDR_LATE_5, late_after, response);
+    if (late_after[15:0] - late_before[15:0] != 16'(old_words.size()))
+      fail($sformatf("LATE[5] rose by %0d, expected the %0d old words", late_after[15:0] - late_before[15:0],
+                     old_words.size()));
+  endtask
+
+  task automatic run_burst_hold();
+    logic [31:0] late_before;
     logic [1:0] response;
     logic [30:0] old_words[$];
     logic [35:0] expected[$];
@@ -283,20 +332,7 @@ module l0c_rules_tb;
     int first_packet;
     int first_primitive;
 
-    // frames 0 to 6 close and leave before any burst start
-    for (int f = 0; f < 7; f++)
-      for (int b = 0; b < BOARDS; b++) begin
-        maker.frame(f, 0, items);
-        queue_words(b, items);
-      end
-    wait_quiet();
-    for (int f = 0; f < 7; f++) begin
-      if (f < packets.size()) check_packet(packets[f], f, f, expected);
-      else fail($sformatf("frame %0d did not leave before the burst start", f));
-    end
-    axil_read(ADDR_STATUS, status, response);
-    if (status[4:0] !== 5'd7 || status[12:8] !== 5'd7)
-      fail($sformatf("STATUS reads 0x%08h before the burst start, expected B = D = 7", status));
+    close_empty_frames(7);
     axil_read(ADDR_LATE_5, late_before, response);
 
     // board 5 sends words of its closed frame 6 up to the third edge after the burst start
@@ -339,28 +375,69 @@ module l0c_rules_tb;
     if (old_edges.size() != 7 || old_edges[0] != -3 || old_edges[old_edges.size() - 1] != 3)
       fail($sformatf("board 5 handed over %0d old words, not one at each edge from -3 to 3", old_edges.size()));
 
-    // new numbering, board 5 with two primitives in frame 6
-    for (int b = 0; b < BOARDS; b++)
-      for (int f = 0; f < 7; f++) begin
-        maker.frame(f, (b == 5 && f == 6) ? 2 : rng.range(0, 2), items);
-        if (f == 0) items[0].not_before = start + 29;
-        foreach (items[i])
-          if (items[i].data[31:25] != 7'd127) expected.push_back({5'(f), link_word(b, odd(items[i].data))});
-        queue_words(b, items);
+    queue_new_frames(7, 6, start + 29, expected);
+    wait_quiet();
+    check_new_frames(7, first_packet, first_primitive, old_words, expected, late_before);
+  endtask
+
+  // board 5 fills the window of B = 20 and waits at the restart with its next marker held and a primitive behind it
+  task automatic run_restart_waiting();
+    tdc_item_t items[$];
+    logic [31:0] late_before;
+    logic [1:0] response;
+    logic [30:0] old_words[$];
+    logic [35:0] expected[$];
+    longint start;
+    longint waited;
+    longint ready_again;
+    int first_packet;
+    int first_primitive;
+
+    close_empty_frames(20);
+
+    // board 5 opens and ends frames 20 to 31, the whole window
+    for (int f = 20; f < 32; f++) begin
+      maker.frame(f, 0, items);
+      queue_words(5, items);
+    end
+    wait_quiet();
+    axil_read(ADDR_LATE_5, late_before, response);
+
+    // its next frame wraps to number 0, twelve frames ahead of B, so the open marker is held
+    board_words[5].push_back(item(odd(open_marker(0, 19'h0))));
+    board_words[5].push_back(item(odd(hit(118, 1'b1, 0, 'h2C0, 18))));
+    waited = 0;
+    while (old_words.size() < 2 && waited < 40) begin
+      @(sampled);
+      waited++;
+      if (taken[5]) old_words.push_back(link_word(5, tdc_data[32*5+:32]));
+    end
+    if (old_words.size() != 2) fail($sformatf("board 5 handed over %0d of its two old words", old_words.size()));
+    repeat (20) begin
+      @(sampled);
+      if (tdc_ready[5] !== 1'b0) begin
+        fail("tdc_ready[5] is high with the frame 0 marker held and a word behind it");
+        break;
       end
+    end
+
+    // new numbering from the fourth edge after the burst start, board 5 with two primitives in frame 0
+    start = cycle + 10;
+    burst_cycle = start;
+    first_packet = packets.size();
+    first_primitive = link_primitives.size();
+    queue_new_frames(3, 0, start + 4, expected);
+
+    ready_again = -1;
+    while (ready_again < 0 && cycle <= start + 80) begin
+      @(sampled);
+      if (cycle > start && tdc_ready[5] === 1'b1) ready_again = cycle - start;
+    end
+    if (ready_again < 0) fail("tdc_ready[5] stayed low after the burst start");
     wait_quiet();
 
-    for (int i = first_primitive; i < link_primitives.size(); i++)
-      if (link_primitives[i] inside {old_words})
-        fail($sformatf("primitive 0x%08h of the old numbering left on the link", link_primitives[i]));
-    if (packets.size() - first_packet != 7)
-      fail($sformatf("%0d packets left after the burst start, expected 7", packets.size() - first_packet));
-    for (int f = 0; f < 7 && first_packet + f < packets.size(); f++)
-      check_packet(packets[first_packet + f], f, f, expected);
-    axil_read(ADDR_LATE_5, late_after, response);
-    if (late_after[15:0] - late_before[15:0] != 16'(old_words.size()))
-      fail($sformatf("LATE[5] rose by %0d, expected the %0d old words", late_after[15:0] - late_before[15:0],
-                     old_words.size()));
+    $display("restart_waiting: board 5 ready again at edge %0d after burst_start", ready_again);
+    check_new_frames(3, first_packet, first_primitive, old_words, expected, late_before);
   endtask
 
   // reg_rst_n pulsed six times into reads and writes of ID offered in every reg_clk cycle
@@ -522,6 +599,7 @@ module l0c_rules_tb;
 
     case (test_name)
       "burst_hold": run_burst_hold();
+      "restart_waiting": run_restart_waiting();
       "reset_ports": begin
         run_register_resets();
         run_core_reset();
