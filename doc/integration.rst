@@ -458,12 +458,12 @@ What is not checked
   stopped. Runs ``drcx-01`` to ``drcx-03`` gave no result from that deck either,
   and the project's own deep-mode check of the kit's deck did not end on any top
   within a session (run ``drcx-07``). Sign-off's run of the extra rules was
-  tried again on release 1.2's frozen top, which release 1.3 keeps (run
+  tried again on release 1.2's frozen top, which releases 1.3 and 1.4 keep (run
   ``drcx-08``), and passed: every deck ended with no marker, the latch-up deck
   after 4 h 53 min. It was not run on the ECO top.
   The latch-up rules alone, run by the project's own check flat in 200 um tiles
-  (``make check-latchup``), found no marker on either top of release 1.2 or 1.3
-  (runs ``drcx-08`` and ``signoff-12``). Tiles are not the kit's way of running
+  (``make check-latchup``), found no marker on either top of releases 1.2 to 1.4
+  (runs ``drcx-08``, ``signoff-12`` and ``signoff-13``). Tiles are not the kit's way of running
   these rules, and that they never hide a marker is not shown.
 * Density is not checked, since the core is handed off without fill, and the
   chip's fill and its effect on the core's timing are not analysed.

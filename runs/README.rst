@@ -101,4 +101,10 @@ Run                    Level      Stage reached   WNS (ns)  TNS (ns)  Hold (ns) 
 ``signoff-12``         both       flat, frozen    +0.240    0         +0.059     n/a       n/a         n/a
 ``signoff-12``         both       flat, ECO       +0.240    0         +0.066     n/a       n/a         n/a
 ``bench-03``           l0c_top    rules bench     n/a       n/a       n/a        n/a       n/a         n/a
+``signoff-13``         l0c_quad   sign-off PASS   +1.675    0         +0.059     n/a       0           304,028
+``signoff-13``         l0c_top    sign-off PASS   +0.240    0         +0.071     n/a       0           278,068
+``signoff-13``         l0c_quad   ECO PASS        +0.858    0         +0.066     n/a       0           315,978
+``signoff-13``         l0c_top    ECO PASS        +0.240    0         +0.071     n/a       0           278,068
+``signoff-13``         both       flat, frozen    +0.240    0         +0.059     n/a       n/a         n/a
+``signoff-13``         both       flat, ECO       +0.240    0         +0.066     n/a       n/a         n/a
 =====================  =========  ==============  ========  ========  =========  ========  ==========  ============
