@@ -41,4 +41,7 @@ What this run does not cover
   only; sign-off's run of the extra rules on the frozen top is in run ``drcx-08``, and the ECO
   top has not had it since release 1.1.
 * ``make repair-sources`` and the checks' bad cases (``make own-checks-fail``) are not part of
-  ``make signoff``. Both were started after it on the same checkout and build, at 07:21 UTC.
+  ``make signoff``. Both were run after it on the same checkout and build, from 07:21 UTC, and
+  passed (exit 0): every bad case failed its check as it must, the latch-up cases among them,
+  and ``make repair-sources`` accounted for all 81,631 placed cells against release 1.2's
+  counts.
